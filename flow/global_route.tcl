@@ -40,10 +40,46 @@ set summary $report_dir/global_route_summary.txt
 file delete $summary
 report_slack $summary "before repair"
 global_route -start_incremental
-# Fanout is held to 32 in the flow, because r10's scan-enable nets into the Gram register
-# file drove 94 pins each over more than 100 um of wire, and their far pins read up to
-# 398 ps of slew once extracted, where the estimate had let them pass.
-set_max_fanout 32 [current_design]
+# Fanout is held to 32 on the scan-enable tree only, because r10's scan-enable nets into the
+# Gram register file drove 94 pins each over more than 100 um of wire, and their far pins
+# read up to 398 ps of slew once extracted, where the estimate had let them pass. Held on
+# the whole design (r11), the limit also put BUFx3 fanout buffers into the correlator's
+# select nets and cost 12 ps of setup there, so every other net over the limit is kept
+# out of that repair and is repaired for slew and capacitance alone.
+proc scan_enable_nets {} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net ne "NULL"} {
+        lappend queue $output_net
+      }
+    }
+  }
+  return $nets
+}
+set max_scan_enable_fanout 32
+set scan_enable [scan_enable_nets]
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $scan_enable [$net getName]]} continue
+  if {[llength [$net getITerms]] > $max_scan_enable_fanout + 1} {
+    lappend held_nets [sta::find_net [$net getName]]
+  }
+}
+puts "scan-enable tree: [dict size $scan_enable] nets; [llength $held_nets] other nets over the fanout limit held out"
+set_dont_touch $held_nets
+set_max_fanout $max_scan_enable_fanout [current_design]
+repair_design -slew_margin 20 -cap_margin 10
+unset_dont_touch $held_nets
+set_max_fanout 100000 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 12 -repair_tns 100
 repair_timing -hold -hold_margin 15
