@@ -156,9 +156,10 @@ run records).
      - Clearing the guides of unchanged nets did not help (r10: 1.17 million markers at
        half of the first pass). The stage now takes every wire off and routes the whole
        block again on its updated guides. It fails on more markers than the main route
-       left, and it is in the GDS chain. The tree and global route repair hold to 15 ps so
-       that the route meets hold without it.
-     - r10 (patch route stopped), r11
+       left, and it is in the GDS chain. In r12 it repaired one hold miss with two cells
+       and routed to zero markers in 57 minutes. The patch route's markers are not
+       explained.
+     - r10 (patch route stopped), r12 and r13 (ECO stage, 0 markers)
    * - K4, hold buffers on scan hops
      - 16,321 of 19,346 scan hops crossed clock leaves and saw the skew between them.
      - Chains re-stitched leaf by leaf after the tree, with members and ends kept.
@@ -166,23 +167,25 @@ run records).
        netlist
    * - K5, setup on the correlator inputs
      - An INVx1 drove a 28 fF select tree at 357 ps of slew on the extracted layout.
-     - Slew repaired to 80% of the limit at global route, on extracted wire values.
-     - r10 (signoff slack, setup +9.7 ps)
+     - Slew repaired to 80% of the limit at global route, on extracted wire values, and
+       setup repaired again after hold there.
+     - r10 (signoff slack, setup +9.7 ps), r12 and r13 (+11.3 ps)
    * - K6, scan-enable slew
      - Extraction put 78 pins of the scan-enable tree above 320 ps (r09). With slew
        repaired to 80% of the limit, r10 still had 88, on nets that each drove 94 pins
        over more than 100 um, where the wire's resistance sets the far pins' slew.
-     - Fanout held to 32 at global route. It met the limit, but put fanout buffers into
-       the correlator's select tree and cost setup (r11: -12.1 ps), so it is to be
-       confined to the scan-enable tree. Open for setup.
-     - r11 (signoff electrical pass, slack setup)
+     - Fanout held to 32 at global route on the scan-enable tree alone. Held on every
+       net (r11), it put fanout buffers into the correlator's select tree and cost
+       12.1 ps of setup.
+     - r11 (signoff electrical), r12 and r13 (electrical and slack pass)
    * - K7, clock-pin slew at TT
      - Leaves under the H buffer's clock gates drive 10 to 17 flops spread over 55 to
        104 um, and the far sinks see 73 ps at TT (r09).
      - Leaves routed from M2 (r10, 69.8 ps on 29 pins). Splitting wide gated leaves in
-       two at the tree added 8 to 12 ps to the insertion, which is 3 to 7.5 ps inside
-       its limit, so it was not taken. Open (r11: 92.7 ps on 70 pins).
-     - r10, r11 (signoff clocks)
+       two at the tree added 8 to 12 ps to the insertion, and a second buffer at the
+       same depth on each leaf wider than 50 um added 11.6 ps, against an insertion 2.5
+       to 7.5 ps inside its limit, so neither was taken. Open (r13: 95.7 ps on 55 pins).
+     - r10, r11, r13 (signoff clocks), r12 (the fourth attempt at the tree)
    * - K8, shift mode in the flow
      - OpenSTA passes no clock edge through an ICG whose SE pin is held by case
        analysis, which left 13,868 flops untimed in the flow's shift view.

@@ -92,7 +92,7 @@ The flow fixes a span of an edge for each group of ports:
 
 Within its span the pin placer orders the pins after the logic behind them, so the bits
 of a bus are not in bus order, and the order can change between releases of the layout.
-The spans are fixed. The table below is the placement in the routed database of run r10,
+The spans are fixed. The table below is the placement in the routed database of run r13,
 read from its block terminals. Coordinates are pin centres in um along the edge, from its
 west or south end. Outputs that are always 0 and write data bits that no register reads
 are placed apart from their groups.
@@ -106,7 +106,7 @@ are placed apart from their groups.
      - Ports, from the west or south end
      - Pitch (um)
    * - South
-     - 9.036
+     - 9.324
      -
      - ``clk``
      -
@@ -128,45 +128,41 @@ are placed apart from their groups.
      - ``reg_wdata[31:8]``, unread (bits 10 to 31 upwards, then 8 and 9)
      - 0.096, no gap
    * - South
-     - 201.804
-     - 211.596
+     - 200.652
+     - 215.244
      - ``reg_rdata`` bits 17, 18, 20, 21, 23, 26, 27, 29 and 31, always 0
-     - 0.192 to 3.744
+     - 0.288 to 10.368
    * - West
      - 76.944
-     - 85.008
+     - 85.136
      - ``s_axis_tdata[63:0]``, mixed
-     - 0.128, no gap
+     - 0.128 to 0.256
    * - West
-     - 88.720
-     - 90.128
-     - ``s_axis_tlast``, ``s_axis_tvalid`` (at 88.976), ``s_axis_tready``
-     -
+     - 90.000
+     - 90.512
+     - ``s_axis_tready``, ``s_axis_tvalid`` (at 90.256), ``s_axis_tlast``
+     - 0.256
    * - West
-     - 101.392
-     - 115.728
+     - 101.904
+     - 116.112
      - ``s_axis_tdata[127:64]``, mixed
-     - 0.128 to 1.024
+     - 0.128 to 0.896
    * - East
-     - 19.600
-     - 24.080
+     - 9.360
+     - 20.752
      - ``m_axis_tdata[50]``, ``m_axis_tdata[51]``, always 0
      -
    * - East
-     - 120.208
-     - 120.592
-     - ``m_axis_tlast``, ``m_axis_tvalid`` (at 120.464), ``m_axis_tready``
-     -
-   * - East
      - 120.848
-     - 148.752
-     - the other 62 bits of ``m_axis_tdata``, mixed
-     - 0.128 to 2.944
+     - 148.880
+     - the other 62 bits of ``m_axis_tdata``, mixed, with ``m_axis_tlast``,
+       ``m_axis_tvalid`` and ``m_axis_tready`` at 120.976, 121.232 and 121.360
+     - 0.128 to 3.072
    * - North
-     - 132.396
-     - 179.052
-     - ``scan_out[15:0]``, mixed, with ``scan_en`` at 175.788
-     - 0.096 to 14.016
+     - 133.644
+     - 175.212
+     - ``scan_out[15:0]``, mixed, then ``scan_en``
+     - 0.096 to 22.752
    * - North
      - 237.516
      - 238.956
@@ -179,44 +175,44 @@ west edge.
 Clocks
 ------
 
-``clk`` enters on the south edge at x = 9.036 um (M5), at the south-west corner, and the
+``clk`` enters on the south edge at x = 9.324 um (M5), at the south-west corner, and the
 block's own tree spans the die from there. The measured insertion
 from the ``clk`` pin to the registers and SRAM clock pins is:
 
-.. list-table:: Clock arrival from the pin, run r10, on the extracted layout
+.. list-table:: Clock arrival from the pin, run r13, on the extracted layout
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean at the registers (ps)
+     - Mean at the port registers (ps)
      - Latest (ps)
    * - ``clk``
      - SS
-     - 286.2
-     - 342.5
+     - 287.6
+     - 347.5
    * - ``clk``
      - TT
-     - 227.8
+     - 229.1
      -
    * - ``clk``
      - FF
-     - 197.6
+     - 199.0
      -
    * - ``reg_clk``
      - SS
-     - 102.1
+     - 100.9
      -
    * - ``reg_clk``
      - TT
-     - 77.2
+     - 76.1
      -
    * - ``reg_clk``
      - FF
-     - 63.7
+     - 62.5
      -
 
 The mean arrivals are sign-off's, and the latest arrival at SS is the project's own clock
-check, which also reads a spread of 70.7 ps over the ``clk`` registers.
+check, which also reads a spread of 70.6 ps over the ``clk`` registers.
 
 The SRAM clock pins load the tree with the capacitance of the SRAM's typical model at both
 corners, so figures on the SRAM branches are estimates. Port budgets count from the mean
@@ -352,7 +348,7 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, which run
-north to south over the core. The table is from the routed database of run r10.
+north to south over the core. The table is from the routed database of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +378,13 @@ straps. The feed points are written from the power grid by ``flow/power_sources.
 the SoC grid has another pitch or offset, the points and the IR analysis must be made
 again with it.
 
-Power on the bench's workload run is 51.2 mW at TT (run r10), of which 28.0 mW is in
+Power on the bench's workload run is 51.3 mW at TT (run r13), of which 28.0 mW is in
 the SRAMs, 9.1 mW in the clock network and 0.8 mW leakage. The SRAMs' share comes from
 their typical model, so the power is an estimate.
 
 The IR analysis counts each SRAM at 4 mW, as the plan's Power section sets. With the feed
-points above the static drop is 1.18% (8.2 mV) on VDD and 1.00% (7.0 mV) on VSS (run
-r10), both at the SRAM columns. The drop is measured from the feed points, so the SoC grid's own drop down to its M8
+points above the static drop is 1.17% (8.2 mV) on VDD and 1.00% (7.0 mV) on VSS (run
+r13), both at the SRAM columns. The drop is measured from the feed points, so the SoC grid's own drop down to its M8
 straps adds to it.
 
 Scan
@@ -396,7 +392,7 @@ Scan
 
 The flow stitches 16 chains after placement and orders them again by clock leaf after the
 tree. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge
-of its clock at 200 MHz with ``scan_en`` high. The lengths are those of run r10, from the
+of its clock at 200 MHz with ``scan_en`` high. The lengths are those of run r13, from the
 flow's chain report.
 
 .. list-table::
@@ -430,7 +426,7 @@ every port at 40% of the period against its own clock, and ``scan_en`` held at 1
 flow's own shift timing in its final stage holds the scan flops' SE pins at 1 instead and
 leaves the clock gates' SE pins free, because OpenSTA passes no clock edge through an ICG
 cell whose SE pin is held by case analysis. It fails when a flop has no clock arrival,
-and in r10 every flop had one.
+and in r13 every flop had one.
 
 What the SoC provides
 ---------------------

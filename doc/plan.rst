@@ -501,9 +501,16 @@ did not change. The worst hold miss at FF came from one 105 um M2 scan-in net, w
 estimate made 24 ps slower than extraction. Over the endpoints within 50 ps of failing,
 extraction moved setup by +27.6 ps on average with a 1st percentile of -11.6 ps, and hold
 at FF by -1.9 ps with a 1st percentile of -14.0 ps. Global route therefore repairs setup
-to a 12 ps margin and hold to 10 ps. It repairs slew to 80% of the limit, because 78 pins
-repaired on the estimate missed the limit once extracted. What remains is repaired on
-the extracted parasitics by the ECO stage.
+to a 12 ps margin. Hold is repaired to 15 ps at the tree and at global route, because a
+10 ps margin left four scan inputs short at FF once extracted (r10). Slew is repaired to
+80% of the limit, because 78 pins repaired on the estimate missed the limit once
+extracted, and the scan-enable tree is held to a fanout of 32, because its far pins are
+limited by wire resistance, which the estimate reads low. What remains is repaired on the
+extracted parasitics by the ECO stage.
+
+The clock leaves have routed from M2 since r10, and the fitted clock value no longer
+matches them. On r11 the placement estimate put the worst clock-pin slew at TT at
+54.7 ps, where the extracted block read 92.7 ps.
 
 Test cases
 ----------

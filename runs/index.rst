@@ -129,6 +129,26 @@ routing on.
      - 0 router markers
      - 99,571 logic cells
      - 17,131 (design area at global route)
+   * - r12
+     - fanout limit on the scan-enable tree alone, setup after hold, first ECO reroute
+     - GDS from r11's tree; sign-off of slack, electrical, clocks
+     - +11.3 (signoff)
+     - 0
+     - +2.8 (FF, signoff)
+     - 0
+     - 0 router markers (route and ECO)
+     - 99,317 logic cells
+     - 17,195 (design area at global route)
+   * - r13
+     - release 1.0: ``make signoff`` from a clean checkout of efcbd85
+     - GDS, views, whole sign-off, own checks
+     - +11.3 (signoff)
+     - 0
+     - +2.8 (FF, signoff)
+     - 0
+     - 0 router markers; deck, LVS and routing clean
+     - 99,317 logic cells
+     - 15,675 (signoff)
 
 Each run has a record here under its number: stock adder mapping and the carry chains
 that missed (r01), the interval set from the counts with prefix adders (r02), and the
@@ -138,8 +158,11 @@ the buffer tree on the scan enable (r06), the tree and global route with SRAM cl
 buffers and repair on routed estimates (r07), the stopped trial route (r08), and the 3:2
 outline taken to GDS with the full sign-off (r09), the clean route with the clock
 from M2, extracted wire values and leaf-order scan chains (r10), and the SRAM gap, fanout
-limit and hold margins, which met hold and slew and lost setup (r11).
+limit and hold margins, which met hold and slew and lost setup (r11), the fanout limit
+confined to the scan-enable tree with the first run of the ECO stage's reroute (r12), and
+the release run from a clean checkout (r13).
 
 ``place.png`` is the placed block of r09 (cells grey, SRAMs outlined at the west edge) and
-``final.png`` the routed block of r10 without its supply grid. ``signoff.csv`` holds the
-main figures of r09's sign-off run, which the sign-off's record check compares against.
+``final.png`` the routed block of r13 without its supply grid. ``signoff.csv`` holds the
+main figures of r13's sign-off run, which wrote them (``--record``), and which later runs'
+record check compares against.

@@ -18,15 +18,13 @@ record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The RTL is frozen, and the full design has been taken to GDS
-three times. The last complete `signoff run` (r10, flow of commit 301d88e) ended SIGNOFF
-FAIL with 22 checks passed, and missed hold at FF by 0.76 ps on one endpoint, slew on 88
-scan-enable pins, two router markers at the abutted SRAMs, and clock-pin slew at TT. Run
-r11 (flow of commit ac45fe1) took the fixes for the first three. Its router reached zero
-markers, and sign-off of its slack, electrical and clock checks met hold and data-pin
-slew. The fanout limit that fixed the slew cost setup (-12.1 ps on 16 endpoints), and
-clock-pin slew at TT rose to 92.7 ps. Run r11 was not taken through the ECO stage or the
-whole `signoff run` in the time available. Each miss has a row in `signoff/pending`.
+The block is not signed off. Release 1.0 is commit efcbd85, rebuilt from a clean checkout
+to GDS and the hand-off views by `make signoff` in run r13, which ended SIGNOFF OPEN. Every
+check of `signoff` passed or had nothing to judge (runs/r13 gives the reasons) except the
+clock-pin slew at TT, which
+stands in `signoff/pending` after four attempts, and the own checks passed. Run r12 is the
+same flow started from r11's clock tree, and its figures equal r13's wherever both were
+measured.
 
 Closed:
 - Specification, interface, integration notes and review table, with the reference model
@@ -38,26 +36,25 @@ Closed:
 - The top-level bench with nine runs, bit-exact against the model; `signoff` passes
   design, bench, coverage (99.7% of lines) and mutants (26 of 30 and 18 of 20 caught) in
   CI, and every surviving mutant fails a unit bench (below).
-- The flow from RTL to GDS, one script a stage with a checkpoint and content-hash stamps,
-  with the ECO stage in the chain, and the hand-off views with their own check
-  (`make views`, `make views-check`).
+- The flow from RTL to GDS, one script a stage with a checkpoint and content-hash stamps.
+  Its ECO stage repairs on the extracted route and routes the block again, which cleared
+  r12's one hold miss with two cells and no router marker.
+- Setup at SS, hold at SS, TT and FF in both modes, data-pin slew and capacitance, router
+  markers, DRC and LVS.
+- The hand-off views with their own check (`make views`, `make views-check`).
 - The project's own checks, each also run on a bad input that it must fail (below).
 
 Open:
-- Setup at SS: -12.1 ps on 16 correlator inputs in r11. The fanout limit of 32 at global
-  route, which fixed the scan-enable slew, put BUFx3 fanout buffers into the correlator's
-  select tree. Global route now repairs setup again after hold, and the limit should be
-  confined to the scan-enable tree.
-- Clock-pin slew at TT: 69.8 ps against 60 ps on 29 H buffer flops at best (r10), and
-  92.7 ps on 70 in r11. The leaves under the H buffer's clock gates drive 10 to 17 flops
-  spread over 55 to 104 um, and splitting them at the tree added 8 to 12 ps to an
-  insertion that is 3 to 7.5 ps inside its limit.
-- The ECO stage: a patch route on the routed database counted over a million markers in
-  its first pass (r09, r10), for reasons not found. The stage now routes the whole block
-  again on its guides, which has not yet been run.
-- Release 1.0: not made, because the block is not signed off.
-- The size: 89,707 cells synthesized and 94,338 placed in r10, against the
-  architecture's estimate of about 52,000 (see the plan's Sizing section).
+- Clock-pin slew at TT: 95.7 ps on 55 pins in r13, against 60 ps. The best figure is
+  69.8 ps on 29 pins (r10). The leaves under the H buffer's clock gates drive 10 to 16
+  flops over 53 to 81 um, and the far flops are limited by the leaf wire's resistance.
+  Splitting those leaves added 8 to 12 ps of insertion in both forms that were measured
+  (see runs/r12), and the insertion is 2.5 ps inside its limit.
+- The ECO stage's patch route: a route of the changed nets alone counted over a million
+  markers in its first pass (r09, r10), for reasons not found, so the stage routes the
+  whole block again (57 minutes in r12).
+- The size: 99,317 placed logic cells in r13, against the architecture's estimate of
+  about 52,000 (see the plan's Sizing section).
 - Six mutants of the last draw survive in `signoff`, which counts only the top-level
   bench. Each is caught by a unit bench, and the claim that the ports cannot see it is
   held by a check on every bench run (below).
@@ -79,36 +76,48 @@ also runs on a design or clock that breaks its condition and must fail there.
 | Acknowledge guard of the bridge (3) | No acknowledge is in the synchronizer when a request starts, so reg_ack only comes one reg_clk later (20 ns instead of 16 ns). | `regs_bridge`, reg_ack by the cycle and a late acknowledge at the start of a request | No acknowledge in the synchronizer's first stage when a request starts, and reg_ack within 39.5 ns (bench). |
 | Reset value of the acknowledge synchronizer's first stage (23) | It holds off by one cycle only a request first sampled in the second reg_clk cycle after the bridge's reset. | `regs_bridge`, a request in each of the first four cycles after the reset | reg_ack within 39.5 ns (bench). |
 
+## Release 1.0
+
+Release 1.0 is commit efcbd85, tagged `release-1.0`. It is not signed off. Run r13
+rebuilt it from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, which ended
+SIGNOFF OPEN with the clock-pin slew at TT as the only open item of `signoff`, and the own
+checks passed (runs/r13). `signoff run --release` was not run, because an item is open.
+The run wrote its figures to runs/signoff.csv, which later commits hold and later runs'
+record check compares against; at the release commit the file still holds r09's figures.
+To rebuild the release:
+
+    git checkout release-1.0
+    make signoff SIGNOFF_FLAGS=--record
+
+The views are then under build/flow/views/, and the integration notes describe them.
+
 ## Targets
 
-Run r10 is the flow of commit 301d88e from synthesis to GDS, with the final stage on the
-detailed route because the ECO stage was stopped, the whole `signoff run` on its final
-database and GDS (build/signoff/r10, not recorded), and the own checks on the same
-database. Run r11 is the flow of commit ac45fe1, again with the final stage on the route,
-and `signoff run --only` slack, electrical and clocks, then routing, drc and lvs
-(build/signoff/r11_partial and r11_routing). Bench figures come from `signoff` on the
-frozen RTL.
+Every figure is from run r13, the release run: `make signoff` on a clean checkout of
+commit efcbd85, which rebuilt the design from synthesis to GDS and the views, ran the
+whole `signoff run` (build/signoff/full) and then the own checks on the final layout.
+Bench figures come from `signoff` on the frozen RTL.
 
-| Target | Limit | r10 | r11 | Status |
-|---|---|---|---|---|
-| Setup at SS, 941 ps | WNS >= 0 | +9.7 ps | -12.1 ps, 16 endpoints | open |
-| Hold at SS, TT and FF | >= 0 | FF -0.76 ps, 1 endpoint | SS +30.8, TT +18.4, FF +5.6 ps | met in r11 |
-| Clock insertion from the corner pin | <= 350 ps | 342.5 ps | 347.0 ps | met |
-| Clock skew | <= 80 ps | 70.7 ps | 68.9 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 69.8 ps, 29 pins | 92.7 ps, 70 pins | open |
-| Slew on data pins | <= 320 ps | 397.9 ps, 88 scan-enable pins | met | met in r11 |
-| SLVT share of cells | <= 35% | 3.18% | 3.10% | met |
-| Static IR drop, VDD and VSS | <= 3% | VDD 1.18%, VSS 1.00% | not run | met in r10 |
-| No timing exception on the Gram register file and gather | none | none in either mode | not run | met in r10 |
-| Router markers | 0 | 2 (abutted SRAMs) | 0 | met in r11 |
-| Routing, DRC and LVS at sign-off | no error | routing 2 markers; DRC and LVS clean | clean (routing failed only on its stale pending row) | met in r11 |
-| Pool interval | <= 288 cycles | 288 | | met |
-| Pool latency | <= 768 cycles | 756 | | met |
-| Outline | 3:2, die 38,323.0 to 38,323.5 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 226.80 x 151.20 um | same | met |
-| Starting utilization | 46% | 45.9% | 45.9% | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | | met |
-| Power | (recorded) | 51.2 mW on the bench workload, 28.0 mW of it in the SRAMs (estimate, typical-only model) | not run | recorded |
-| Placed cells | about 52,000 (estimate) | 94,338 | 99,571 logic cells | above the estimate |
+| Target | Limit | r13 | Status |
+|---|---|---|---|
+| Setup at SS, 941 ps | WNS >= 0 | +11.3 ps | met |
+| Hold at SS, TT and FF, both modes | >= 0 | SS +30.1, TT +14.0, FF +2.8 ps | met |
+| Clock insertion from the corner pin | <= 350 ps | 347.5 ps | met |
+| Clock skew | <= 80 ps | 70.6 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 95.7 ps, 55 pins (best 69.8 ps, r10) | open |
+| Slew and capacitance on data pins | Liberty and SDC limits | no pin over | met |
+| SLVT share of cells | <= 35% | 3.06% of 99,317 logic cells | met |
+| Static IR drop, VDD and VSS | <= 3% | VDD 1.17%, VSS 1.00% | met |
+| No timing exception on the Gram register file and gather | none | none in either mode | met |
+| Router markers, main route and ECO route | 0 | 0 and 0 | met |
+| Routing, DRC and LVS at sign-off | no error | routing, DRC and LVS clean | met |
+| Pool interval | <= 288 cycles | 288 | met |
+| Pool latency | <= 768 cycles | 756 | met |
+| Outline | 3:2, die 38,323.0 to 38,323.5 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 226.80 x 151.20 um | met |
+| Starting utilization | 46% | 45.9% | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | met |
+| Power | (recorded) | 51.3 mW on the bench workload at TT, 28.0 mW of it in the SRAMs (estimate, typical-only model) | recorded |
+| Placed cells | about 52,000 (estimate) | 99,317 logic cells | above the estimate |
 
 ## Own checks
 
@@ -166,7 +175,8 @@ Other targets:
 | `make views-check` | reads the views back against each other and the routed block, and fails on a LEF with one pin moved |
 
 `NUM_THREADS` (default 8) pins the flow's thread count, and the router runs on twelve, so
-that a run repeats exactly. CI took 25 minutes on a clean clone with an empty HOME, most of
-it in global placement, which runs mostly on one thread. `make signoff` from a clean
-checkout takes about three hours, most of it in global placement, hold repair at global route,
-detailed routing and sign-off. `build/` is a work area and is not committed.
+that a run repeats exactly: r13 rebuilt r12's final layout byte for byte. CI took 25 to 31
+minutes on clean clones with an empty HOME, most of it in global placement, which runs
+mostly on one thread. `make signoff` from a clean checkout took 3 hours 41 minutes (r13),
+most of it in detailed routing, the ECO stage's second route and sign-off. `build/` is a
+work area and is not committed.
