@@ -83,6 +83,12 @@ are 6,788 on scan hops, 10 on scan ports and 2,711 on functional paths.
 Clock-pin slew at TT
 --------------------
 
+The earlier attempts were the stock tree (r09, 73.1 ps on 35 pins), the leaves routed
+from M2 (r10, 69.8 ps on 29 pins), and splitting the wide gated leaves in two below the
+leaf buffer at the tree, measured in three variants on r10's placement, which added 8 to
+12 ps of insertion against 342.5 ps and was not taken. The databases and logs of those
+variants were not kept, so only those figures stand for them.
+
 The tree is r11's, so the misses are the same leaves: BUFx12f leaf buffers below the H
 buffer's clock gates, each driving 10 to 16 flops over 53 to 81 um of bounding box. A
 fourth attempt was measured at the tree on r11's placement and not taken. Each leaf
