@@ -85,8 +85,8 @@ Clock-pin slew at TT
 
 The earlier attempts were the stock tree (r09, 73.1 ps on 35 pins), the leaves routed
 from M2 (r10, 69.8 ps on 29 pins), and splitting the wide gated leaves in two below the
-leaf buffer at the tree, measured in three variants on r10's placement, which added 8 to
-12 ps of insertion against 342.5 ps and was not taken. The databases and logs of those
+leaf buffer at the tree, measured in three variants, which added 8 to
+12 ps of insertion and was not taken. The databases and logs of those
 variants were not kept, so only those figures stand for them.
 
 The tree is r11's, so the misses are the same leaves: BUFx12f leaf buffers below the H
