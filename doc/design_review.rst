@@ -259,7 +259,8 @@ run records).
        leaves of at most 16 flops within 30 um, with no buffer below a gate. Leaf slew is
        judged at TT on the global routes.
      - r14 (trials at the tree), r15 (first full stages, 24-flop leaves too wide at TT),
-       r16 (TT slew 34.8 ps on the global routes), r17 (sign-off clocks, 34.6 ps)
+       r16 (TT slew 34.8 ps on the global routes), r17 (sign-off clocks, 34.6 ps), r18
+       (release 1.1 from a clean checkout: SIGNOFF PASS, its release bars, 34.6 ps)
    * - K8, shift mode in the flow
      - OpenSTA passes no clock edge through an ICG whose SE pin is held by case
        analysis, which left 13,868 flops untimed in the flow's shift view.

@@ -5,6 +5,8 @@ Doorframe-SINR is delivered as one flat ASAP7 hard macro, ``sinr``, with four
 ``fakeram7_256x32`` SRAMs inside. The SoC places one instance. These notes give what the
 SoC needs to place, clock, supply and time the block. The ports and their behavior are
 in the interface document, and the block's function in the plan and specification.
+The figures below are those of release 1.1 (run r18, tag ``release-1.1``) unless another
+run is named.
 
 Outline and layers
 ------------------
@@ -93,7 +95,7 @@ The flow fixes a span of an edge for each group of ports:
 Within its span the pin placer orders the pins after the logic behind them, so the bits
 of a bus are not in bus order, and the order can change between releases of the layout.
 The spans are fixed. The table below is the placement in the routed database of run r13,
-read from its block terminals, and r16 and r17 have the same pins. Coordinates are pin
+read from its block terminals, and r16 to r18 have the same pins. Coordinates are pin
 centres in um along the edge, from its west or south end. Outputs that are always 0 and
 write data bits that no register reads are placed apart from their groups.
 
@@ -181,7 +183,7 @@ block and out to its leaf drivers, the clock gates and leaf buffers that drive t
 (the plan's Clock tree section). The measured insertion from the ``clk`` pin to the
 registers and SRAM clock pins is:
 
-.. list-table:: Clock arrival from the pin, run r17, on the extracted layout
+.. list-table:: Clock arrival from the pin, run r18 (release 1.1), on the extracted layout
    :header-rows: 1
 
    * - Clock
@@ -351,7 +353,7 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, which run
-north to south over the core. The table is from the routed database of run r17.
+north to south over the core. The table is from the routed database of run r18 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +383,13 @@ straps. The feed points are written from the power grid by ``flow/power_sources.
 the SoC grid has another pitch or offset, the points and the IR analysis must be made
 again with it.
 
-Power on the bench's workload run is 55.3 mW at TT (run r17), of which 28.0 mW is in
+Power on the bench's workload run is 55.3 mW at TT (run r18), of which 28.0 mW is in
 the SRAMs, 13.2 mW in the clock network and 0.8 mW leakage. The SRAMs' share comes from
 their typical model, so the power is an estimate.
 
 The IR analysis counts each SRAM at 4 mW, as the plan's Power section sets. With the feed
 points above the static drop is 1.17% (8.2 mV) on VDD and 1.00% (7.0 mV) on VSS (run
-r17), both at the SRAM columns. The drop is measured from the feed points, so the SoC grid's own drop down to its M8
+r18), both at the SRAM columns. The drop is measured from the feed points, so the SoC grid's own drop down to its M8
 straps adds to it.
 
 Scan
@@ -395,7 +397,7 @@ Scan
 
 The flow stitches 16 chains after placement and orders them again by clock leaf after the
 tree. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge
-of its clock at 200 MHz with ``scan_en`` high. The lengths are those of run r17, from the
+of its clock at 200 MHz with ``scan_en`` high. The lengths are those of run r18, from the
 scan shift check on its final netlist.
 
 .. list-table::
@@ -429,7 +431,7 @@ every port at 40% of the period against its own clock, and ``scan_en`` held at 1
 flow's own shift timing in its final stage holds the scan flops' SE pins at 1 instead and
 leaves the clock gates' SE pins free, because OpenSTA passes no clock edge through an ICG
 cell whose SE pin is held by case analysis. It fails when a flop has no clock arrival,
-and in r16 and r17 every flop had one.
+and in r16 to r18 every flop had one.
 
 What the SoC provides
 ---------------------

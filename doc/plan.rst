@@ -417,6 +417,9 @@ Skew is the spread of the same arrivals, with no credit for the common path, aga
 so the arrivals spread over 48 ps at the tree. We aim for 60 ps at the tree, which leaves
 20 ps for extraction.
 
+Release 1.1 (run r18, from a clean checkout) measured 318.4 ps of insertion and 68.1 ps
+of skew on the extracted layout, and 34.6 ps of clock-pin slew at TT.
+
 The flow's placement estimate uses one clock wire value. It was fitted to r09's clock on
 M4 and M5 (20.6 ohm/um), matches the leaves' wire alone, and leaves out their vias, so
 the placement estimate reads leaf slew low (54.7 ps on r11's tree where extraction read

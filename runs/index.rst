@@ -189,6 +189,16 @@ routing on.
      - 0 router markers; deck, LVS and routing clean
      - 96,664 placed cells
      - 15,708 (signoff)
+   * - r18
+     - release 1.1: commit 0035034 from a clean checkout
+     - GDS, views, whole sign-off (SIGNOFF PASS) and its release bars, own checks
+     - +18.3 (signoff)
+     - 0
+     - +2.1 (FF, signoff)
+     - 0
+     - 0 router markers; deck, LVS and routing clean
+     - 96,664 placed cells
+     - 15,708 (signoff)
 
 Each run has a record here under its number: stock adder mapping and the carry chains
 that missed (r01), the interval set from the counts with prefix adders (r02), and the
@@ -202,11 +212,13 @@ limit and hold margins, which met hold and slew and lost setup (r11), the fanout
 confined to the scan-enable tree with the first run of the ECO stage's reroute (r12), and
 the release run from a clean checkout (r13), the trials of the designed clock tree
 (r14), its first full stages (r15), its first run to sign-off (r16), and the fanout limit on
-the gate enables that passed sign-off in the work area (r17).
+the gate enables that passed sign-off in the work area (r17), and release 1.1 from a clean
+checkout (r18).
 
 ``place.png`` is the placed block of r09 (cells grey, SRAMs outlined at the west edge) and
-``final.png`` the routed block of r17 without its supply grid. ``clock.png`` is r17's
+``final.png`` the routed block of r17 without its supply grid. r18 rebuilt that database
+byte for byte, so both pictures are also release 1.1's. ``clock.png`` is r17's
 routed clock tree from the ``clk`` pin at the south-west corner to the leaf drivers, over
 the placed cells and the SRAM columns. ``signoff.csv`` holds the main figures of r17's
-sign-off run, which wrote them (``--record``), and which later runs' record check compares
-against.
+sign-off run, which wrote them (``--record``); r18's ``--record`` wrote the same file
+again, and a rebuild's record check compares against it.

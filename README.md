@@ -18,13 +18,13 @@ record of each run that decided something.
 
 ## Status
 
-The block is not signed off yet, though its last run passed. The clock tree is now
-designed from the floorplan (see the plan's Clock tree section). Run r17 took it from
-r13's placed database to GDS, the whole `signoff run` and the own checks in the work
-area, and `signoff` ended SIGNOFF PASS: 29 checks passed and the rest had nothing to
-judge. The own checks passed. The clock-pin slew at TT, open since r09, is 34.6 ps against
-60 ps. The design counts as signed off once a `make signoff` from a clean checkout ends
-the same way, and release 1.1 follows that run. Release 1.0 (r13) is described below.
+The block is signed off, as release 1.1 (below). Run r18 rebuilt commit 0035034 from a
+clean checkout with `make signoff SIGNOFF_FLAGS=--record`: every stage from synthesis to
+GDS, the whole `signoff run`, which ended SIGNOFF PASS (29 checks passed and the rest had
+nothing to judge), and the own checks, which passed. `signoff run --release` then passed
+on the same build. The clock tree is designed from the floorplan (see the plan's Clock
+tree section); it closed the clock-pin slew at TT, open since r09, at 34.6 ps against
+60 ps. Release 1.0 (r13) is described below.
 
 Closed:
 - Specification, interface, integration notes and review table, with the reference model
@@ -38,22 +38,21 @@ Closed:
   CI, and every surviving mutant fails a unit bench (below).
 - The flow from RTL to GDS, one script a stage with a checkpoint and content-hash stamps.
   Its ECO stage reads the constraints on the extracted route as sign-off does, repairs
-  what it finds there and routes the block again (r12). In r16 and r17 it read sign-off's
+  what it finds there and routes the block again (r12). In r16 to r18 it read sign-off's
   setup to within 0.1 ps and had nothing to repair.
-- Every check of `signoff` in r17: setup at SS, hold at SS, TT and FF in both modes,
-  clock-pin slew at TT, data-pin slew and capacitance, router markers, DRC and LVS among
-  them, and the project's clock insertion and skew.
+- Every check of `signoff` in r18, from a clean checkout, and its release bars: setup at
+  SS, hold at SS, TT and FF in both modes, clock-pin slew at TT, data-pin slew and
+  capacitance, router markers, DRC and LVS among them, and the project's clock insertion
+  and skew.
 - The hand-off views with their own check (`make views`, `make views-check`).
 - The project's own checks, each also run on a bad input that it must fail (below).
 
 Open:
-- A clean-checkout `make signoff` of the designed tree, and with it release 1.1 and
-  `signoff run --release`.
 - The ECO stage's patch route: a route of the changed nets alone counted over a million
   markers in its first pass (r09, r10), for reasons not found, so the stage routes the
-  whole block again when it has something to repair (57 minutes in r12). In r16 and r17
+  whole block again when it has something to repair (57 minutes in r12). In r16 to r18
   the extracted route had nothing to repair, and the stage passed it on.
-- The size: 96,664 placed cells in r17, against the architecture's estimate of about
+- The size: 96,664 placed cells in r18, against the architecture's estimate of about
   52,000 (see the plan's Sizing section).
 - Six mutants of the last draw survive in `signoff`, which counts only the top-level
   bench. Each is caught by a unit bench, and the claim that the ports cannot see it is
@@ -76,6 +75,23 @@ also runs on a design or clock that breaks its condition and must fail there.
 | Acknowledge guard of the bridge (3) | No acknowledge is in the synchronizer when a request starts, so reg_ack only comes one reg_clk later (20 ns instead of 16 ns). | `regs_bridge`, reg_ack by the cycle and a late acknowledge at the start of a request | No acknowledge in the synchronizer's first stage when a request starts, and reg_ack within 39.5 ns (bench). |
 | Reset value of the acknowledge synchronizer's first stage (23) | It holds off by one cycle only a request first sampled in the second reg_clk cycle after the bridge's reset. | `regs_bridge`, a request in each of the first four cycles after the reset | reg_ack within 39.5 ns (bench). |
 
+## Release 1.1
+
+Release 1.1 is tagged `release-1.1` and is signed off. It is the design of commit 0035034
+with this record: the commits between them change records and documents only, and
+runs/signoff.csv is the same file. Run r18 cloned commit 0035034 into an empty folder and
+ran `make signoff SIGNOFF_FLAGS=--record` with an empty HOME; it rebuilt every stage to
+GDS, ended SIGNOFF PASS and passed the own checks, exit 0 after 2 hours 17 minutes.
+Every checkpoint up to the final database, DEF and netlist was byte for byte that of r17
+in the work area. `signoff run --release` on the same build then ended SIGNOFF PASS
+(runs/r18). `signoff/pending` is empty. The record check compares a rebuild's figures
+with runs/signoff.csv, which holds r18's. To rebuild the release:
+
+    git checkout release-1.1
+    make signoff
+
+The views are then under build/flow/views/, and the integration notes describe them.
+
 ## Release 1.0
 
 Release 1.0 is commit efcbd85, tagged `release-1.0`. It is not signed off. Run r13
@@ -93,13 +109,12 @@ The views are then under build/flow/views/, and the integration notes describe t
 
 ## Targets
 
-Every figure is from run r17: `make signoff SIGNOFF_FLAGS=--record` in the work area with
-the flow of commit 3baea1f, started from r13's placed database (byte for byte the same),
-which rebuilt the design from the clock tree to GDS and the views, ran the whole
-`signoff run` and then the own checks on the final layout. Bench figures come from
+Every figure is from run r18, release 1.1: `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 0035034, which built the design from the RTL to GDS and the
+views, ran the whole `signoff run` and then the own checks on the final layout. Bench figures come from
 `signoff` on the frozen RTL. The r13 column is release 1.0.
 
-| Target | Limit | r17 | r13 (release 1.0) | Status |
+| Target | Limit | r18 (release 1.1) | r13 (release 1.0) | Status |
 |---|---|---|---|---|
 | Setup at SS, 941 ps | WNS >= 0 | +18.3 ps | +11.3 ps | met |
 | Hold at SS, TT and FF, both modes | >= 0 | SS +15.4, TT +10.9, FF +2.1 ps | SS +30.1, TT +14.0, FF +2.8 ps | met |
@@ -178,6 +193,7 @@ Other targets:
 `NUM_THREADS` (default 8) pins the flow's thread count, and the router runs on twelve, so
 that a run repeats exactly: r13 rebuilt r12's final layout byte for byte. CI took 25 to 31
 minutes on clean clones with an empty HOME, most of it in global placement, which runs
-mostly on one thread. `make signoff` from a clean checkout took 3 hours 41 minutes (r13),
-most of it in detailed routing, the ECO stage's second route and sign-off. `build/` is a
+mostly on one thread. `make signoff` from a clean checkout took 2 hours 17 minutes (r18; 3 hours 41
+minutes in r13, whose ECO stage routed the block a second time), most of it in detailed
+routing, global placement and sign-off. `build/` is a
 work area and is not committed.
