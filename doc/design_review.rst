@@ -221,15 +221,15 @@ run records).
        from the measured spread (plan, Timing closure).
      - r10 (global route against extracted slack)
    * - K3, ECO reroute
-     - The router read and track-assigned the guides of every net in the routed
-       database, although nets with wires stay routed in its first passes.
-     - Clearing the guides of unchanged nets did not help (r10: 1.17 million markers at
-       half of the first pass). The stage now takes every wire off and routes the whole
-       block again on its updated guides. It fails on more markers than the main route
-       left, and it is in the GDS chain. In r12 it repaired one hold miss with two cells
-       and routed to zero markers in 57 minutes. The patch route's markers are not
-       explained.
-     - r10 (patch route stopped), r12 and r13 (ECO stage, 0 markers)
+     - A patch route counted over a million markers in its first pass (r09, and r10 with
+       the guides of unchanged nets cleared). The stage extracted the route in its own
+       session first, and extraction rewrote every net's wire and dropped the router's
+       188,934 patches (r19), so the router started from a damaged block.
+     - The route is extracted in a session of its own, and the ECO stage routes only the
+       nets of new and resized cells with every other wire kept. It fails on more markers
+       than the main route left, and it is in the GDS chain.
+     - r12 and r13 (whole-block ECO route, 0 markers), r19 (patch route of 12 cells,
+       0 markers in 18 minutes)
    * - K4, hold buffers on scan hops
      - 16,321 of 19,346 scan hops crossed clock leaves and saw the skew between them.
      - Chains re-stitched leaf by leaf after the tree, with members and ends kept.

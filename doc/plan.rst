@@ -593,7 +593,9 @@ to a 12 ps margin. Hold is repaired to 15 ps at the tree and at global route, be
 80% of the limit, because 78 pins repaired on the estimate missed the limit once
 extracted. The scan-enable tree is held to a fanout of 32 before global routing, because
 its far pins are limited by wire resistance, which the estimate reads low. What remains
-is repaired on the extracted parasitics by the ECO stage.
+is repaired on the extracted parasitics by the ECO stage. The stage reads an extraction
+made in a session of its own, since extraction rewrites the wires of the session that runs
+it, and it routes only the nets of the cells that it changed.
 
 Each port budget counts from the register whose clock arrival lies nearest the mean as
 the constraints are read, so the constraints must be read on the parasitics that the stage

@@ -83,7 +83,8 @@ $(eval $(call inputs,7_place,$(FLOW_DIR)/scan_stitch.tcl $(COMMON) $(FUNC_SDC) $
 $(eval $(call inputs,8_cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/7_place.odb,$(FLOW_BUILD)/7_place.odb))
 $(eval $(call inputs,9_global_route,$(FLOW_DIR)/global_route.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/8_cts.odb,$(FLOW_BUILD)/8_cts.odb))
 $(eval $(call inputs,10_route,$(FLOW_DIR)/route.tcl $(COMMON) $(FLOW_BUILD)/9_global_route.odb,$(FLOW_BUILD)/9_global_route.odb))
-$(eval $(call inputs,10_eco,$(FLOW_DIR)/eco.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/10_route.odb,$(FLOW_BUILD)/10_route.odb))
+$(eval $(call inputs,10_rcx,$(FLOW_DIR)/extract.tcl $(COMMON) $(FLOW_BUILD)/10_route.odb,$(FLOW_BUILD)/10_route.odb))
+$(eval $(call inputs,10_eco,$(FLOW_DIR)/eco.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.spef,$(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.spef))
 $(eval $(call inputs,11_final,$(FLOW_DIR)/final.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(ROOT_DIR)/constraints/shift.sdc $(FLOW_BUILD)/10_eco.odb,$(FLOW_BUILD)/10_eco.odb))
 $(eval $(call inputs,11_gds,$(FLOW_DIR)/gds.py $(FLOW_BUILD)/11_final.def,$(FLOW_BUILD)/11_final.odb))
 
@@ -117,7 +118,11 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/stamps/9_global_route | $(FLOW_B
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/10_route | $(FLOW_BUILD)/9_global_route.odb
 	$(call stage,10_route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/stamps/10_eco | $(FLOW_BUILD)/10_route.odb
+# The route is extracted in a session of its own, so that the ECO stage keeps its wires.
+$(FLOW_BUILD)/10_route.spef: $(FLOW_BUILD)/stamps/10_rcx | $(FLOW_BUILD)/10_route.odb
+	$(call stage,10_rcx,$(OPENROAD) $(FLOW_DIR)/extract.tcl)
+
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/stamps/10_eco | $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.spef
 	$(call stage,10_eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_BUILD)/11_final.odb: $(FLOW_BUILD)/stamps/11_final | $(FLOW_BUILD)/10_eco.odb

@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 set_extracted_rc
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_route.spef
+# The route was extracted in a session of its own (flow/extract.tcl), because extraction in
+# this one would rewrite every wire and drop the router's patches before the patch route.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/10_route.spef
 }
@@ -31,9 +30,8 @@ if {!$setup_misses && !$hold_misses} {
   set report [open $summary a]
   puts $report "no violation, no change"
   close $report
-  # Extraction has already dropped the router's patches from this session, so the route's
-  # own checkpoint is passed on. The copy keeps the route's date, which would make the stage
-  # look older than its inputs, so it is dated now.
+  # The route's own checkpoint is passed on. The copy keeps the route's date, which would
+  # make the stage look older than its inputs, so it is dated now.
   file copy -force $build_dir/10_route.odb $build_dir/10_eco.odb
   file mtime $build_dir/10_eco.odb [clock seconds]
   exit
@@ -89,23 +87,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REROUTE
-# In a fresh session the router checks every wire it is given and, on this block, counted
-# over a million markers in the first pass of a patch route (r09, and r10 with the guides
-# of unchanged nets cleared), at up to 41 GB. The wires are therefore all taken off, and
-# the whole block is routed again on its guides, which incremental global routing has
-# updated for the changed nets.
+# PATCH ROUTE
+# The route's wires are kept, and only the nets of new and resized cells are routed again,
+# on the guides that incremental global routing has updated for them. Repair has already
+# taken the wires off the nets that it split. A threshold swap keeps the footprint and its
+# pins, so its nets keep their wires. On r17's route with a hold margin of 6 ps (r19), 12
+# new cells were routed to 0 markers in five passes and 18 minutes, where routing the whole
+# block again took 57 minutes in r12.
 global_route -end_incremental
-set report [open $summary a]
-puts $report "[llength $changed] cells new or resized, $swapped threshold swaps"
-close $report
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set taken_off 0
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr taken_off
   }
 }
+set report [open $summary a]
+puts $report "[llength $changed] cells new or resized, $swapped threshold swaps"
+puts $report "patch route: [dict size $touched] nets of changed cells, $taken_off wires taken off"
+close $report
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_thread_count 12
 set drc_report $report_dir/eco_drc.rpt
@@ -124,6 +134,7 @@ if {$markers > $inherited_markers} {
 write_checkpoint 10_eco.odb
 
 # TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/10_eco.spef
 foreach corner {slow fast} {

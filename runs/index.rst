@@ -199,6 +199,17 @@ routing on.
      - 0 router markers; deck, LVS and routing clean
      - 96,664 placed cells
      - 15,708 (signoff)
+   * - r19
+     - ECO stage: extraction in a session of its own, patch route (trials on r17's route,
+       hold margin 6 ps to give it work)
+     - ECO, final, GDS; sign-off routing, DRC, LVS and slack only
+     - +18.2 (signoff)
+     - 0
+     - +6.6 (FF, signoff)
+     - 0
+     - 0 router markers; deck, LVS and routing clean
+     - 12 cells added to r17's
+     - not measured
 
 Each run has a record here under its number: stock adder mapping and the carry chains
 that missed (r01), the interval set from the counts with prefix adders (r02), and the
@@ -212,8 +223,8 @@ limit and hold margins, which met hold and slew and lost setup (r11), the fanout
 confined to the scan-enable tree with the first run of the ECO stage's reroute (r12), and
 the release run from a clean checkout (r13), the trials of the designed clock tree
 (r14), its first full stages (r15), its first run to sign-off (r16), and the fanout limit on
-the gate enables that passed sign-off in the work area (r17), and release 1.1 from a clean
-checkout (r18).
+the gate enables that passed sign-off in the work area (r17), release 1.1 from a clean
+checkout (r18), and the ECO stage's patch route with its cause (r19).
 
 ``place.png`` is the placed block of r09 (cells grey, SRAMs outlined at the west edge) and
 ``final.png`` the routed block of r17 without its supply grid. r18 rebuilt that database

@@ -37,9 +37,14 @@ Closed:
   design, bench, coverage (99.7% of lines) and mutants (26 of 30 and 18 of 20 caught) in
   CI, and every surviving mutant fails a unit bench (below).
 - The flow from RTL to GDS, one script a stage with a checkpoint and content-hash stamps.
-  Its ECO stage reads the constraints on the extracted route as sign-off does, repairs
-  what it finds there and routes the block again (r12). In r16 to r18 it read sign-off's
-  setup to within 0.1 ps and had nothing to repair.
+  Its ECO stage reads the constraints on the extracted route as sign-off does and repairs
+  what it finds there. In r16 to r18 it read sign-off's setup to within 0.1 ps and had
+  nothing to repair. Since r19 it routes only the nets of the cells it changed, with
+  every other wire kept: the route is extracted in a session of its own, because
+  extraction rewrote every wire of the session and dropped the router's patches, which
+  is why the patch route once counted over a million markers. With work given to it (a
+  hold margin of 6 ps), the patch route of 12 new cells ended at 0 markers in 18 minutes
+  (r19), where routing the whole block again took 57 minutes in r12.
 - Every check of `signoff` in r18, from a clean checkout, and its release bars: setup at
   SS, hold at SS, TT and FF in both modes, clock-pin slew at TT, data-pin slew and
   capacitance, router markers, DRC and LVS among them, and the project's clock insertion
@@ -48,10 +53,6 @@ Closed:
 - The project's own checks, each also run on a bad input that it must fail (below).
 
 Open:
-- The ECO stage's patch route: a route of the changed nets alone counted over a million
-  markers in its first pass (r09, r10), for reasons not found, so the stage routes the
-  whole block again when it has something to repair (57 minutes in r12). In r16 to r18
-  the extracted route had nothing to repair, and the stage passed it on.
 - The size: 96,664 placed cells in r18, against the architecture's estimate of about
   52,000 (see the plan's Sizing section).
 - Six mutants of the last draw survive in `signoff`, which counts only the top-level
@@ -85,7 +86,9 @@ GDS, ended SIGNOFF PASS and passed the own checks, exit 0 after 2 hours 17 minut
 Every checkpoint up to the final database, DEF and netlist was byte for byte that of r17
 in the work area. `signoff run --release` on the same build then ended SIGNOFF PASS
 (runs/r18). `signoff/pending` is empty. The record check compares a rebuild's figures
-with runs/signoff.csv, which holds r18's. To rebuild the release:
+with runs/signoff.csv, which holds r18's. Later commits on main change the ECO stage
+(r19); on r18's route it has nothing to repair and hands on the same checkpoint byte for
+byte, so r18's figures also stand for main. To rebuild the release:
 
     git checkout release-1.1
     make signoff
