@@ -191,6 +191,90 @@ before its first full run, against the requirements and the plan alone.
        leaf rules to its seven flops and two gates.
      - r17 (sign-off clocks)
 
+Sizing review
+-------------
+
+The parts of the plan added for the area and power recovery (the start rule in Frame
+schedule, and in Sizing the budget by unit, the inverse schedule, the scan order and the
+leaf size) were reviewed against the requirements and the plan alone, before the shared
+inverse was merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1, branch Y negations
+     - The plan negated the imaginary parts of branch Y's entries (0,1), (0,2), (1,3) and
+       (2,3). For a three-UE candidate with B00 = B11 = B22 = 8191, B01 = (3000, 2000),
+       B02 = (1000, -3000) and B12 = (2000, 2500), that gives S2 = 6437 against 3886, about
+       nine codes high.
+     - high
+     - The text was wrong and the RTL right: the entries (0,2), (0,3), (1,2) and (1,3) are
+       negated, and (0,1) and (2,3) pass unchanged. The plan now says so.
+     - ``back_inverse`` unit bench, 3,000 candidates at each interval against the model;
+       bench run ``numerics``
+   * - S2, leaf slew after sizing
+     - The 43.9 ps worst TT slew could be read as taken before the drivers are sized down
+       on the placement estimate, which reads leaf slew low, and the Clock tree section
+       still gave 16 flops and 30 um.
+     - medium
+     - The figures are taken after sizing, on the global-route estimate at TT, which read
+       r18 within 0.1 ps of extraction; the plan says so, a size that meets no target
+       keeps the largest, and the Clock tree section now points to one rule.
+     - run r20, clock-pin slew at TT on extraction (sign-off)
+   * - S3, SRAM power
+     - The budget counts 28.0 mW for four SRAMs, where the specification counts 4 mW each
+       for IR analysis. The cell rows summed to 96,668.
+     - low
+     - Sign-off adds the 4 mW of the locked limits to each SRAM's Liberty power, in the
+       power figure and in the IR analysis, and the aims are stated in sign-off's figure.
+       The plan says so. The SRAM row no longer counts four cells.
+     - sign-off power and IR checks; noted, not changed (locked limits)
+   * - S4, savings against the cell aim
+     - The stated savings (1,500 clock cells, 3,000 hold buffers) exceed the measured ones
+       (1,296 and 2,601); with the inverse's 10,480 they come to about 82,300 cells.
+     - low
+     - The plan gives the measured savings and the shortfall.
+     - runs r20 and later, cells by unit at global route and after routing
+   * - S5, skew budget
+     - The aim of 60 ps at the tree with 20 ps for extraction contradicts r18, whose
+       estimate read 82.6 ps and extraction 68.1 ps; the new tree's 75.6 ps misses the aim.
+     - low
+     - The plan states the estimate's 14.5 ps over extraction and judges the skew on
+       extraction.
+     - own clock check on extraction (run r20)
+   * - S6, gate power
+     - 2.7 fJ a cycle is 2.9 uW per gate, and the 2.2 fF clock pin adds 1.2 uW, so a gate
+       costs about 4 uW, not 2 uW.
+     - low
+     - Corrected.
+     - none needed
+   * - S7, scan wire
+     - The hops add 39 mm of wire, about 6.8 pF, not 4 pF.
+     - low
+     - Corrected; the power and setup cost are read on extraction.
+     - run r20
+   * - S8, chain statements
+     - Parity, the hops between tree buffers (255 of 2,032 cross them) and the
+       synchronizer swap were stated loosely.
+     - low
+     - Every flop inverts and only buffers sit between them, so parity follows the
+       length; the hop claim says mostly; the swap takes the last flop that is not a
+       first stage.
+     - scan shift check on the final netlist
+   * - S9, start rule untested at its boundary
+     - The gaps run idles at most 8 cycles, so no bench run makes a pool ready 289 to 297
+       cycles after the previous frame, and spacings of 17 to 25 would corrupt codes.
+     - low
+     - A unit bench of the sequencer with late pools, and checks bound into every bench
+       run that frame starts are 288 or at least 298 cycles apart.
+     - ``front_pool`` unit bench, case ``late``
+
 Closure findings
 ----------------
 

@@ -395,8 +395,8 @@ straps adds to it.
 Scan
 ----
 
-The flow stitches 16 chains after placement and orders them again by clock leaf after the
-tree. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge
+The flow stitches 16 chains after placement and cuts them again from the clock tree after
+it is built, so that consecutive flops share a leaf or sit on leaves of one tree buffer. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge
 of its clock at 200 MHz with ``scan_en`` high. The lengths are those of run r18, from the
 scan shift check on its final netlist.
 

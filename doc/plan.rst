@@ -358,8 +358,8 @@ We use four levels, from the pin down:
   the middle of the leaf drivers, about (120, 79) um, with a repeater on the run from the
   corner. Its last level takes at most eight leaf drivers within 40 um. It sees only the
   leaf drivers and the SRAM leaf buffers as sinks and adds nothing below them.
-- Leaf drivers. Every flop hangs on a leaf driven by a clock gate (ICGx4) or a leaf buffer
-  (BUFx6f) placed at the middle of its flops. A gated group wider than one leaf is split
+- Leaf drivers. Every flop hangs on a leaf driven by a clock gate (ICGx1 to ICGx5) or a
+  leaf buffer (BUFx2 to BUFx8) placed at the middle of its flops. A gated group wider than one leaf is split
   by position, and each part gets its own copy of the gate on the same enable, test enable
   and clock. No buffer stands below a gate, so gated and ungated flops reach the same
   depth and the builder needs no delay buffers to balance them. Each SRAM gets a BUFx12f
@@ -368,22 +368,18 @@ We use four levels, from the pin down:
 
 Every cell in the tree is SLVT, so that its stages track each other from SS to FF. The
 split cuts a group across its wider side at the widest gap in its middle half, and
-repeats until each part holds at most 16 flops within 30 um of half perimeter. On r13's
-placement that gives 2,246 gate copies and 544 leaf buffers, four of them for the SRAMs.
-The copies share their gate's enable, so an enable net now spreads as far as the gate's
-flops did. Global route holds the enable nets, with the buffers that drive them, to a
-fanout of 32, as it does the scan-enable tree: without that limit, the active bank's load
-enable reached 76 gate enables over 48 by 35 um, and 31 of them read up to 373 ps of slew
-at FF once extracted (r16).
+repeats until each part fits one leaf. The copies share their gate's enable, so an enable
+net now spreads as far as the gate's flops did. Global route holds the enable nets, with
+the buffers that drive them, to a fanout of 32, as it does the scan-enable tree: without
+that limit, the active bank's load enable reached 76 gate enables over 48 by 35 um, and 31
+of them read up to 373 ps of slew at FF once extracted (r16).
 
-Leaf size. The clock-pin slew is judged at TT and must stay within 60 ps. The extracted
-leaves of r13 carry 38.5 ohm/um of wire with their vias and 0.180 fF/um, and route 1.42
-times the half perimeter of their sinks. No r13 leaf below 40 um of half perimeter read
-more than 42.6 ps at TT, and all 54 leaves above 50 ps spanned 40 um or more, whatever
-their driver. A leaf of 24 flops over 40 um on an ICGx4 works out at 43 to 50 ps at TT,
-and r15's leaves of that size read 52.8 ps on the global-route estimate, which read r12's
-leaves 18% below their extraction. We therefore take 16 flops and 30 um. An ICGx4 then
-drives at most 7.5 fF of pins and about 8 fF of wire.
+Leaf size. Up to r18 a leaf held at most 16 flops within 30 um of half perimeter, which
+gave 2,246 gate copies and 544 leaf buffers and kept the clock-pin slew at TT to 34.6 ps
+against 60 ps. Since r20 a leaf is limited by its load, and each driver is sized to its
+leaf, as derived in the Sizing section (Leaf size and clock power): a gated leaf holds at
+most 16 flops, an ungated one 32, both within 48 um, and the slew at TT is judged on the
+global-route estimate, which read r18's worst clock pin within 0.1 ps of extraction.
 
 Insertion and skew are the latest arrivals at SS with the 5% late derate, from the pin,
 as the project's clock check measures them. The budget below is the latest sink of r16
@@ -414,8 +410,8 @@ the repair and legalization that follow.
 Skew is the spread of the same arrivals, with no credit for the common path, against
 80 ps. The builder balances wire, not load. In r16 the leaf drivers' inputs spread over
 33 ps and the leaf stage takes 18 to 28 ps on a leaf buffer and 19 to 40 ps on a gate,
-so the arrivals spread over 48 ps at the tree. We aim for 60 ps at the tree, which leaves
-20 ps for extraction.
+so the arrivals spread over 48 ps at the tree. The placement estimate reads the skew high
+rather than low: r18's tree read 82.6 ps on it and 68.1 ps on extraction.
 
 Release 1.1 (run r18, from a clean checkout) measured 318.4 ps of insertion and 68.1 ps
 of skew on the extracted layout, and 34.6 ps of clock-pin slew at TT.
@@ -811,3 +807,201 @@ inverse unit (37,100, of which the scaling stage, three elimination levels with 
 carry-save multipliers and the exact reciprocals make up most), the Gram register file
 and gather (15,400) and the two correlator lanes (11,700). These counts come from mapping
 each unit on its own and add up to about 17% more than the flat netlist.
+
+Budget by unit
+~~~~~~~~~~~~~~
+
+Release 1.1 (run r18) places 96,664 cells in 15,708 um2 and draws 55.3 mW at TT on the
+bench's workload. The table splits both by unit. Registers and SRAMs keep their RTL
+paths, so they name their unit, and every other logic cell is counted with the unit whose
+registers drive it, nearest first (``flow/units.tcl``, which the placement, global route
+and final stages now report). Cells that no register drives (input-port logic and ties)
+count as other. The power is sign-off's, per instance, summed the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Power (mW)
+   * - Inverse unit
+     - 27,110
+     - 3,982
+     - 5.78
+   * - H buffer with its read path
+     - 14,039
+     - 2,945
+     - 1.76
+   * - Gram register file
+     - 9,372
+     - 1,812
+     - 0.54
+   * - Gather and candidate fields (back end)
+     - 3,219
+     - 522
+     - 0.58
+   * - Correlator lanes
+     - 6,610
+     - 974
+     - 2.10
+   * - Predictor lanes
+     - 4,435
+     - 621
+     - 1.58
+   * - Front end (ingest beat, coefficients, correlator control)
+     - 4,543
+     - 609
+     - 1.08
+   * - Pool queue
+     - 2,980
+     - 606
+     - 0.04
+   * - Top level (pool fields, SRAM write data)
+     - 5,392
+     - 716
+     - 0.29
+   * - Configuration registers
+     - 3,587
+     - 656
+     - 0.05
+   * - Output buffers and ranker
+     - 2,516
+     - 473
+     - 0.10
+   * - Sequencer, ingest, SRAM wrappers, bridge, resets
+     - 602
+     - 79
+     - 0.15
+   * - Clock tree (2,647 gates, 996 buffers)
+     - 3,643
+     - 974
+     - 13.15
+   * - Hold buffers
+     - 5,838
+     - 426
+     - 0.10
+   * - Port buffers and other
+     - 2,778
+     - 314
+     - 0.05
+   * - SRAM macros (Liberty, plus 4 mW each by the specification)
+     -
+     -
+     - 27.96
+   * - Total
+     - 96,664
+     - 15,708
+     - 55.32
+
+Sign-off adds the specification's 4 mW to each SRAM's own Liberty power, in the power
+figure and in the IR analysis, so the SRAMs count 28.0 mW, or 7 mW each, where the
+specification counts 4 mW. The aims are at most 80,000 cells, at most 50 mW and at most
+10 mW of clock, all as sign-off measures them. The SRAMs' 28.0 mW is fixed, so the 5.3 mW
+to find comes from the clock and the logic, and the 16,700 cells mostly from the inverse
+unit, the clock tree and the hold buffers, the three parts that the sections below change.
+On r18's placement the last two give these savings at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Power
+   * - Inverse on two shared lanes and one reciprocal unit
+     - -10,480 in the flat netlist
+     - small, since the work per candidate is the same
+   * - Leaves sized by load, drivers sized by leaf
+     - -1,296 clock cells (2,246 to 1,367 gate copies, 544 to 271 leaf buffers, 449 to
+       305 tree buffers)
+     - -31% of clock power on the estimate, about 9.1 mW on the workload
+   * - Scan chains cut from the clock tree
+     - -2,601 hold buffers at the tree (5,353 to 2,752)
+     - more scan wire on the flops' outputs
+
+Together they come to about 82,300 cells, 2,300 over the aim, so the cell aim is not met
+by these three changes alone.
+
+Scan order from the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stitching cuts the core flops into 15 vertical stripes, and the tree stage used to
+reorder each chain by clock leaf within its own flops. A leaf of 30 um straddles two or
+three stripes, so in r18 4,998 of the 19,346 hops still changed leaf. A hop between two
+leaves sees their skew and the 5% derate of the tree below their common branch, and at
+the tree's hold margin of 15 ps it took a buffer in 70% of such hops (3,874 buffers at the
+tree, against 117 on the 14,348 hops within a leaf). In r18 the scan hops held 4,251 of
+the 5,838 hold buffers.
+
+The tree stage therefore lays out the flops of each clock in one depth-first walk of its
+tree: the subtrees below a net in nearest-neighbour order on their centres, and the flops
+of a leaf in nearest-neighbour order, each from where the last one ended. The walk is cut
+into chains of the stitched lengths (1,287 or 1,288 on ``core_clk``, 45 on ``reg_clk``),
+so the chains stay balanced. Every flop inverts and the only other cells on a chain are
+buffers, so a chain's inversion count is its length and does not change. The parts are matched to
+the scan ports from west to east, and each chain starts at the end nearer its scan input.
+A chain that would end on a synchronizer's first stage swaps its last flop with the last
+flop of the chain that is not a first stage. Consecutive flops then share a leaf wherever
+a leaf holds more than one flop of the chain, and otherwise mostly sit on leaves of one
+tree buffer.
+
+On r18's placement with the leaves below, 2,032 hops change leaf, 1,777 of them between
+leaves of one tree buffer, and the tree stage adds 2,752 hold buffers of every class
+against 5,353. The hops grow from 52 mm to 91 mm of wire, which adds about 6.8 pF to the
+flops' outputs at 0.175 fF/um. Its power and setup cost are read on extraction (r20).
+
+Leaf size and clock power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock draws 13.2 mW of r18's 55.3 mW. An integrated clock gate loads the tree with
+2.2 fF at every size and, from its Liberty tables, takes about 2.7 fJ of internal energy
+a cycle as an ICGx4 and 1.9 fJ as an ICGx1 whether it is enabled or not, and its clock pin
+another 1.2 uW at 0.7 V, so each of r18's 2,647 gates costs about 4 uW before its flops,
+about 10.6 mW of the 13.2 mW. The gates' flops are spread by placement,
+so the 30 um limit, not the 16-flop limit, made most of the 2,246 copies: half of the
+gate leaves held five flops or fewer. The 544 ungated leaves hold 4 to 16 flops within
+10 um.
+
+The TT clock-pin slew is measured at 34.6 ps in r18 against 60 ps, so the leaf size is
+set from it. On r18's leaves the slew and delay of a driver grow by about 1.8 ps and
+0.9 ps a flop and 0.6 ps and 0.3 ps per um of half perimeter at SS, so a leaf's load is
+counted as one a flop and 0.35 per um. The global-route estimate at TT, with the fitted
+wire values, read r18's worst clock pin at 34.5 ps where extraction read 34.6 ps, so
+leaves are judged on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves (flops, load, half perimeter)
+     - Gate copies
+     - Leaf buffers
+     - Worst TT slew
+     - Clock power, estimate
+   * - r18: 16, none, 30 um
+     - 2,246
+     - 544
+     - 34.5 ps
+     - 15.7 mW
+   * - gates 16, 32; buffers 32, 40
+     - 1,166
+     - 271
+     - 51.6 ps
+     -
+   * - gates 16, 30; buffers 32, 40; both 48 um
+     - 1,367
+     - 271
+     - 43.9 ps
+     - 10.9 mW
+
+The estimate is TT power with the default switching activity, which reads r18's clock
+19% above the workload. Each row is measured after the drivers are sized as below. We take
+the last row, which leaves 16 ps of slew margin for the difference between the estimate
+and extraction. After the tree each gate and leaf buffer is sized to its leaf, as the smallest ICGx1 to ICGx5 or BUFx2 to BUFx8 that keeps the
+leaf within 50 ps of slew and 36 ps of delay on the placement estimate at SS, or the
+largest where none does. On r18's
+placement that gives 162 ICGx1, 755 ICGx2, 371 ICGx3, 165 ICGx4 and 315 ICGx5, and
+38 BUFx2 to 72 BUFx6f. A small leaf on a weaker driver comes nearer the delay of a large
+leaf, so the placement estimate's skew falls from 82.6 ps to 75.6 ps and its insertion
+from 315.5 ps to 311.2 ps. In r18 extraction read the skew 14.5 ps below the placement
+estimate (68.1 ps against 82.6 ps), so 75.6 ps at the tree is taken as inside the 80 ps
+limit, to be confirmed on extraction. The tree above the leaves falls from 449 to 305 buffers.

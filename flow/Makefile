@@ -27,7 +27,7 @@ LIB_NAMES := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach threshold,LVT SLV
 LIBS := $(addprefix $(FLOW_BUILD)/lib/,$(sort $(LIB_NAMES)))
 
 .PHONY: FORCE all synth scan floorplan pdn global_place detail_place place image clean
-.PHONY: cts global_route route eco final gds views image_final
+.PHONY: cts global_route route eco final gds views image_final estimate_power
 
 all: place
 synth: $(FLOW_BUILD)/1_synth.v
@@ -79,13 +79,13 @@ $(eval $(call inputs,3_floorplan,$(FLOW_DIR)/floorplan.tcl $(COMMON) $(FUNC_SDC)
 $(eval $(call inputs,4_pdn,$(FLOW_DIR)/pdn.tcl $(COMMON) $(FLOW_BUILD)/3_floorplan.odb,$(FLOW_BUILD)/3_floorplan.odb))
 $(eval $(call inputs,5_global_place,$(FLOW_DIR)/global_place.tcl $(COMMON) $(FUNC_SDC) $(FLOW_BUILD)/4_pdn.odb,$(FLOW_BUILD)/4_pdn.odb))
 $(eval $(call inputs,6_detail_place,$(FLOW_DIR)/detail_place.tcl $(COMMON) $(FUNC_SDC) $(FLOW_BUILD)/5_global_place.odb,$(FLOW_BUILD)/5_global_place.odb))
-$(eval $(call inputs,7_place,$(FLOW_DIR)/scan_stitch.tcl $(COMMON) $(FUNC_SDC) $(FLOW_BUILD)/6_detail_place.odb,$(FLOW_BUILD)/6_detail_place.odb))
+$(eval $(call inputs,7_place,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/units.tcl $(COMMON) $(FUNC_SDC) $(FLOW_BUILD)/6_detail_place.odb,$(FLOW_BUILD)/6_detail_place.odb))
 $(eval $(call inputs,8_cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/7_place.odb,$(FLOW_BUILD)/7_place.odb))
-$(eval $(call inputs,9_global_route,$(FLOW_DIR)/global_route.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/8_cts.odb,$(FLOW_BUILD)/8_cts.odb))
+$(eval $(call inputs,9_global_route,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/units.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/8_cts.odb,$(FLOW_BUILD)/8_cts.odb))
 $(eval $(call inputs,10_route,$(FLOW_DIR)/route.tcl $(COMMON) $(FLOW_BUILD)/9_global_route.odb,$(FLOW_BUILD)/9_global_route.odb))
 $(eval $(call inputs,10_rcx,$(FLOW_DIR)/extract.tcl $(COMMON) $(FLOW_BUILD)/10_route.odb,$(FLOW_BUILD)/10_route.odb))
 $(eval $(call inputs,10_eco,$(FLOW_DIR)/eco.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.spef,$(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.spef))
-$(eval $(call inputs,11_final,$(FLOW_DIR)/final.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(ROOT_DIR)/constraints/shift.sdc $(FLOW_BUILD)/10_eco.odb,$(FLOW_BUILD)/10_eco.odb))
+$(eval $(call inputs,11_final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/units.tcl $(COMMON) $(CORNERS) $(FUNC_SDC) $(ROOT_DIR)/constraints/shift.sdc $(FLOW_BUILD)/10_eco.odb,$(FLOW_BUILD)/10_eco.odb))
 $(eval $(call inputs,11_gds,$(FLOW_DIR)/gds.py $(FLOW_BUILD)/11_final.def,$(FLOW_BUILD)/11_final.odb))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/1_synth
@@ -133,6 +133,11 @@ $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/stamps/11_gds | $(FLOW_BUILD)/11_final
 
 
 # Pictures of the placed and the final design
+# Power at TT with the default activity, for comparing checkpoints
+export CHECKPOINT ?= 9_global_route.odb
+estimate_power: $(FLOW_BUILD)/$(CHECKPOINT)
+	$(OPENROAD) $(FLOW_DIR)/estimate_power.tcl
+
 image: $(FLOW_BUILD)/reports/place.png
 image_final: $(FLOW_BUILD)/reports/final.png
 

@@ -22,14 +22,14 @@ set dbu [$block getDbUnitsPerMicron]
 # Every flop hangs on a leaf driven by a clock gate or a leaf buffer at the middle of its
 # flops. A gated group wider than one leaf gets a copy of its gate for each part, on the
 # same enable, test enable and clock, so that no buffer stands below a gate and gated and
-# ungated flops sit at the same depth.
-set leaf_sinks 16                     ;# flops on one leaf at most
-set leaf_span_um 30.0                 ;# half perimeter of a leaf's flops at most
+# ungated flops sit at the same depth. A leaf is held to a load of one per flop and 0.35
+# per um of half perimeter, the ratio in which its driver's slew and delay grow.
+set gate_leaf {16 30.0 0.35 48.0}     ;# flops, load, load per um, half perimeter in um
+set buffer_leaf {32 40.0 0.35 48.0}
 set leaf_gate ICGx4_ASAP7_75t_SL
 set leaf_buffer BUFx6f_ASAP7_75t_SL
 set gate_master [$db findMaster $leaf_gate]
 set buffer_master [$db findMaster $leaf_buffer]
-set leaf_span [expr {$leaf_span_um * $dbu}]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -38,8 +38,9 @@ proc centre {inst} {
 
 # Splits a set of clock pins in two across its wider side, at the widest gap in the middle
 # half, until every part fits one leaf.
-proc split_leaves {iterms} {
-  global leaf_sinks leaf_span
+proc split_leaves {iterms limit} {
+  global dbu
+  lassign $limit most_sinks most_weight weight_per_um most_span
   set count [llength $iterms]
   set xs {}
   set ys {}
@@ -50,7 +51,8 @@ proc split_leaves {iterms} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $leaf_sinks && $width + $height <= $leaf_span} {
+  set span [expr {($width + $height) / double($dbu)}]
+  if {$count <= $most_sinks && $span <= $most_span && $count + $weight_per_um * $span <= $most_weight} {
     return [list $iterms]
   }
   set keys [expr {$width >= $height ? $xs : $ys}]
@@ -76,7 +78,7 @@ proc split_leaves {iterms} {
   foreach item [lrange $sorted $cut end] {
     lappend high [lindex $item 1]
   }
-  concat [split_leaves $low] [split_leaves $high]
+  concat [split_leaves $low $limit] [split_leaves $high $limit]
 }
 
 proc place_among {inst iterms} {
@@ -122,7 +124,7 @@ foreach port [list $core_clock_port $reg_clock_port] {
         lappend sinks $iterm
       }
     }
-    set parts [split_leaves $sinks]
+    set parts [split_leaves $sinks $gate_leaf]
     $gate swapMaster $gate_master
     place_among $gate [lindex $parts 0]
     set copy 0
@@ -142,7 +144,7 @@ foreach port [list $core_clock_port $reg_clock_port] {
     incr gate_copies $copy
   }
 
-  foreach part [split_leaves $flops] {
+  foreach part [split_leaves $flops $buffer_leaf] {
     set name "clkleaf_${port}_[incr buffer_count]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "${name}_clk"]
@@ -279,6 +281,49 @@ proc count_cells {pattern} {
   }
   return $count
 }
+
+# LEAF DRIVER SIZES
+# Each gate and leaf buffer takes the smallest size that drives its leaf within 50 ps of
+# slew and 36 ps of delay on the placement estimate at SS. A smaller gate draws less on
+# every clock edge, and a small leaf on a weaker driver comes nearer the delay of a large
+# one, which narrows the skew.
+set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set leaf_slew_ps 50.0
+set leaf_delay_ps 36.0
+proc leaf_timing {inst input output} {
+  set start [get_property [get_pins [$inst getName]/$input] arrival_max_rise]
+  set latest $start
+  set slew 0.0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  list [expr {$latest - $start}] $slew
+}
+set leaf_sizes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sizes $gate_sizes
+    set pins {CLK GCLK}
+  } elseif {[string match clkleaf_* $name] && ![string match clkleaf_sram_* $name]} {
+    set sizes $buffer_sizes
+    set pins {A Y}
+  } else {
+    continue
+  }
+  foreach size $sizes {
+    $inst swapMaster [$db findMaster $size]
+    lassign [leaf_timing $inst {*}$pins] delay slew
+    if {$delay <= $leaf_delay_ps && $slew <= $leaf_slew_ps} break
+  }
+  dict incr leaf_sizes $size
+}
+puts "leaf driver sizes: $leaf_sizes"
+estimate_parasitics -placement
 
 set summary $report_dir/cts_summary.txt
 file delete $summary

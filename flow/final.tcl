@@ -40,49 +40,8 @@ close $report
 report_design_area >> $summary
 report_paths $report_dir/final_paths.txt
 
-# HOLD BUFFERS BY CLASS
-# A hold buffer counts as a scan port's when the scan input it feeds is reached from a
-# port, as a scan hop's when it feeds any other scan input, and as functional otherwise.
-proc hold_buffer_classes {} {
-  set block [ord::get_db_block]
-  set counts [dict create {scan hop} 0 {scan port} 0 functional 0]
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    set loads {}
-    set nets [list [[$inst findITerm Y] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {[string match hold* [$load getName]]} {
-          lappend nets [[$load findITerm Y] getNet]
-        } else {
-          lappend loads $iterm
-        }
-      }
-    }
-    set class functional
-    foreach iterm $loads {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set class {scan hop}
-        set net [[$inst findITerm A] getNet]
-        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-          set driver [$net getFirstOutput]
-          if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-          set net [[[$driver getInst] findITerm A] getNet]
-        }
-        if {$net ne "NULL" && [llength [$net getBTerms]]} {
-          set class {scan port}
-        }
-      }
-    }
-    dict incr counts $class
-  }
-  return $counts
-}
+source [file join [file dirname [info script]] units.tcl]
+report_units $report_dir/final_units.txt $report_dir/final_units_instances.tsv
 set report [open $summary a]
 puts $report "hold buffers by class: [hold_buffer_classes]"
 close $report

@@ -139,6 +139,11 @@ puts $report "congestion markers $overflow"
 puts $report "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 close $report
 report_design_area >> $summary
+source [file join [file dirname [info script]] units.tcl]
+report_units $report_dir/global_route_units.txt
+set report [open $summary a]
+puts $report "hold buffers by class: [hold_buffer_classes]"
+close $report
 report_paths $report_dir/global_route_paths.txt
 report_worst_slack -max
 report_worst_slack -min

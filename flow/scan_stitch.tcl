@@ -188,6 +188,8 @@ puts $summary "setup violations [sta::endpoint_violation_count max]"
 close $summary
 report_design_area >> $report_dir/place_summary.txt
 report_design_area
+source [file join [file dirname [info script]] units.tcl]
+report_units $report_dir/place_units.txt
 report_worst_slack -max
 report_tns
 

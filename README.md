@@ -138,6 +138,26 @@ views, ran the whole `signoff run` and then the own checks on the final layout. 
 | Power | (recorded) | 55.3 mW on the bench workload at TT, 13.2 mW of it in the clock and 28.0 mW in the SRAMs (estimate, typical-only model) | 51.3 mW, 9.1 mW clock | recorded |
 | Placed cells | about 52,000 (estimate) | 96,664 | 99,317 | above the estimate |
 
+## Equivalence
+
+Sign-off's `rtl` check compares the netlist with the RTL register by register, from
+matching start states. On release 1.1's netlists it proves every output, macro input,
+register clock and reset, and the next state of 19,638 of the 19,642 registers (58,780 of
+58,784 compare points, with ABC). The other four points rest on 64 random runs of 20,000
+cycles, which found no difference, and every full run's note says so. They are bit 5 of
+the candidate count in its four copies: the ingest copy, both pool-queue entries and the
+active pool's `pool_count[5]`. The ingest clamps the count to 18 (`sinr_ingest.sv`, the
+`header_count` assignment), so the bit is 0 whenever it is loaded, and synthesis ties the
+ingest copy's input to logic 0, which leaves the four flops constant in the netlist. In the
+RTL the bit is 0 only by the clamp's value, and these registers have no reset, so each holds
+its power-up value until the first pool passes. Equality from every start state therefore
+cannot be proved. A Yosys SAT proof shows the clamp's bit 5 to be 0, and with the registers
+matched by name the four next states equal the RTL's in one step, so the logic agrees and
+the gap is in the check's method. Forming the clamp at five bits and zero-extending it would
+make the bit a literal zero, as for 25 carry bits that the check decides without a note,
+but that RTL change was not made or tested. These figures come from
+`signoff run signoff/sinr.toml --only rtl -D final=2_scan` on r18's scan netlist.
+
 ## Own checks
 
 These cover the targets that `signoff` does not measure. Each runs on the design and on a
