@@ -71,12 +71,12 @@ cells-check: place
 	if CHECK_DB=build/flow/cells_slvt.odb openroad -no_init -no_splash -exit tests/check_cells.tcl > build/flow/cells_slvt.log 2>&1; \
 	  then echo "check_cells passed an SLVT design"; exit 1; else grep -m1 "FAIL SLVT" build/flow/cells_slvt.log; fi
 
-# The starting utilization and outline must pass on the floorplan and fail on a larger core.
+# The frozen outline must pass on the floorplan and fail on a larger core.
 utilization-check: place
 	openroad -no_init -no_splash -exit tests/check_utilization.tcl
 	GOOD_DB=build/flow/3_floorplan.odb BAD_DB=build/flow/cells_outline.odb openroad -no_init -no_splash -exit tests/cases/cells_outline.tcl
 	if CHECK_DB=build/flow/cells_outline.odb openroad -no_init -no_splash -exit tests/check_utilization.tcl > build/flow/cells_outline.log 2>&1; \
-	  then echo "check_utilization passed a larger core"; exit 1; else grep -m1 "FAIL starting utilization" build/flow/cells_outline.log; fi
+	  then echo "check_utilization passed a larger core"; exit 1; else grep -m1 "FAIL frozen outline" build/flow/cells_outline.log; fi
 
 # Every chain must shift a pattern through, and the check must fail on a broken chain.
 SCAN_NETLIST ?= build/flow/7_place.v

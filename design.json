@@ -74,7 +74,8 @@
       "+test=bankflip",
       "+test=malformed",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=pivots"
     ]
   },
   "spec": "doc/plan.rst",

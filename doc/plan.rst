@@ -216,12 +216,16 @@ pipeline, and the tag and table bank travel into the result slot.
 Frame schedule
 --------------
 
-A frame sequencer starts pool ``k`` at::
+A frame sequencer starts pool ``k`` exactly 288 cycles after the previous frame, or at
+least 298 cycles after it, and never in between::
 
-    F(k) = max(F(k-1) + 288, ready(k))
+    F(k) = F(k-1) + 288                    if ready(k) <= F(k-1) + 288
+    F(k) = max(F(k-1) + 298, ready(k))     otherwise
 
 where ``ready(k)`` is the first cycle at which pool ``k`` is fully written to its SRAM
-half and a result slot is free. Every unit then runs from fixed offsets after ``F(k)``.
+half and a result slot is free. The gap of 10 cycles keeps two candidates of consecutive
+frames apart on the inverse unit's shared lanes (Sizing, Inverse schedule at an interval
+of 16). Every unit then runs from fixed offsets after ``F(k)``.
 ``P`` is the predictor lane latency from the SRAM read of a prediction's last snapshot
 to the first cycle in which the prediction can be read from the H buffer (the RTL has
 ``P = 6``), and ``D`` the inverse depth from the gather select to the ranker input.
@@ -755,6 +759,12 @@ Runs
    * - ``reg_reset``
      - 12
      - realistic pools while the testbench resets the register side
+   * - ``pivots``
+     - 6
+     - diagonals with noise power set to exact level 1 pivots (2048, 2049, 4095 to 4097,
+       4201, 8191 and 17 drawn), each on candidates whose codes change when its
+       reciprocal is one off; pools late by 12, 20, 16 and 40 idle cycles, so that the
+       start rule holds three frames to 298 cycles
 
 Realistic pools have estimates of a few thousand LSB that age over the four snapshots,
 predictor taps that sum to about one, and a noise power that spreads the SINR codes over
@@ -921,6 +931,348 @@ On r18's placement the last two give these savings at global route:
 
 Together they come to about 82,300 cells, 2,300 over the aim, so the cell aim is not met
 by these three changes alone.
+
+Inverse schedule at an interval of 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``INV_INTERVAL = 16`` the inverse unit shares two elimination lanes and one
+reciprocal unit among every update and pivot of a candidate, and the scaling stage
+rounds four entries a cycle. The arithmetic, the depth ``D = 48`` and the order of the
+codes are unchanged, so the unit stays bit-exact and the ranker sees the same stream.
+
+Cycle 0 of a candidate is the first cycle in which its scaled matrix can be read, three
+cycles after the gathered entries. One candidate needs these operations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operations
+     - Unit
+     - Cycles
+   * - Scaling
+     - four noise-loaded diagonals, 16 shifted and rounded entries
+     - scaling stage, four entries a cycle
+     - -3 to 2
+   * - Level 1
+     - 9 updates a branch, branch X eliminating slot 2 and branch Y slot 0
+     - lanes A and B
+     - 3 to 15
+   * - Level 2
+     - 4 updates a branch, eliminating the next slot
+     - lanes A and B
+     - 13 to 19
+   * - Level 3
+     - 2 updates a branch, ``S1``, ``S0``, ``S3`` and ``S2``
+     - lanes A and B
+     - 23 to 28
+   * - Reciprocals
+     - 2 pivots at level 1, 2 at level 2 and 4 at level 3
+     - one reciprocal unit
+     - 0 to 25
+   * - Code
+     - one slot a cycle, slots 1, 0, 3, 2
+     - code unit
+     - 30 to 41
+
+Each lane takes one update a cycle and each update keeps its pipeline from the
+existing lanes: operands are selected in its issue cycle ``s``, the target is read in
+cycle ``s`` at level 1 and ``s + 3`` at levels 2 and 3, the reciprocal is needed in
+``s + 2``, so the pivot enters the reciprocal unit by ``s - 3``, and the result can be
+read from ``s + 7``. Level 1 keeps its early target read because the scaled matrix is
+reloaded 16 cycles after it appears.
+
+Slot table
+^^^^^^^^^^
+
+The 30 updates fill 30 of the 32 lane slots of an interval and the 8 pivots take 8 of
+the 16 reciprocal slots. In the table ``X1.n`` is update ``n`` of level 1 on branch X,
+in the order of the operation table (``B'33``, ``B'03``, ``B'13``, ``B'00``,
+``B'11``, ``B'01``, components re before im), and the cycle is given after "at". A
+row holds every cycle of that residue modulo 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle mod 16
+     - Lane A
+     - Lane B
+     - Reciprocal unit
+   * - 0
+     - X2.3 at 16
+     - Y2.0 at 16
+     - X1 pivot at 0
+   * - 1
+     - idle
+     - Y2.1 at 17
+     - Y1 pivot at 1
+   * - 2
+     - idle
+     - Y2.2 at 18
+     - idle
+   * - 3
+     - X1.0 at 3
+     - Y2.3 at 19
+     - idle
+   * - 4
+     - X1.1 at 4
+     - Y1.0 at 4
+     - X3.0 pivot at 20
+   * - 5
+     - X1.2 at 5
+     - Y1.1 at 5
+     - X3.1 pivot at 21
+   * - 6
+     - X1.3 at 6
+     - Y1.2 at 6
+     - idle
+   * - 7
+     - X1.4 at 7
+     - X3.0 at 23
+     - idle
+   * - 8
+     - X1.5 at 8
+     - X3.1 at 24
+     - Y3.0 pivot at 24
+   * - 9
+     - X1.6 at 9
+     - Y1.3 at 9
+     - Y3.1 pivot at 25
+   * - 10
+     - X1.7 at 10
+     - Y1.4 at 10
+     - X2 pivot at 10
+   * - 11
+     - X1.8 at 11
+     - Y3.0 at 27
+     - Y2 pivot at 11
+   * - 12
+     - Y3.1 at 28
+     - Y1.5 at 12
+     - idle
+   * - 13
+     - X2.0 at 13
+     - Y1.6 at 13
+     - idle
+   * - 14
+     - X2.1 at 14
+     - Y1.7 at 14
+     - idle
+   * - 15
+     - X2.2 at 15
+     - Y1.8 at 15
+     - idle
+
+The level 3 results leave the lanes at cycles 30, 31, 34 and 35 as ``S1``, ``S0``,
+``S3`` and ``S2``, exactly as before, and the first code follows at cycle 36, 39
+cycles after the gathered entries. Branch Y no longer runs four cycles behind branch X
+as a whole. Its level 1 pivot enters one cycle after that of X, and its updates fill
+the slots that branch X and level 3 leave free on lane B. Every read falls inside the
+life of the register it reads:
+
+- The scaled matrix can be read in four groups of four entries from cycles 0 to 3 and is
+  replaced 16 cycles later. The last level 1 read is at cycle 15.
+- A level 1 or level 2 result can be read from ``s + 7`` to ``s + 22``. Every reader
+  (the next level's operands, targets and pivot) comes within that window.
+- A held reciprocal is loaded five cycles after its pivot and is read within 11 cycles.
+
+Branch Y reads the scaled register through the slot relabelling 2, 3, 0, 1. Its entries
+(0,2), (0,3), (1,2) and (1,3) come from stored entries whose slots the relabelling puts in
+the other order, so their imaginary parts are negated in logic, and its entries (0,1) and
+(2,3) are stored (2,3) and (0,1) unchanged. The separate entry
+register of branch Y is removed.
+
+Scaling stage
+^^^^^^^^^^^^^
+
+The gathered entries and the exponents are captured once through clock gates, and
+four shift-and-round paths then work on one group a cycle: the four diagonals first,
+then (0,1) and (0,2), then (0,3) and (1,2), then (1,3) and (2,3). Each group is written
+into its quarter of the scaled register, which already has one clock gate a quarter.
+The pivots need only the diagonals at cycles 0 and 1, and the first update reads
+(2,3) at cycle 3, when the last group is in place, so the spread adds no cycle.
+
+Hardware
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - Shared
+   * - Elimination lanes (two products, sum, scale by ``q``, rounding)
+     - 3
+     - 2
+   * - Reciprocal units
+     - 2
+     - 1
+   * - Scaling shift-and-round paths
+     - 16
+     - 4
+   * - Half and sticky flops in the scaling stage
+     - 288
+     - 72, behind two clock gates
+   * - Capture of the gathered entries and exponents
+     - 344 flops loaded every cycle
+     - 344 flops behind six clock gates
+   * - Branch Y entry register
+     - 240 flops
+     - none, four 15-bit negations
+   * - Result and held-reciprocal registers
+     - 470 flops with load enables
+     - 470 flops behind 30 clock gates
+   * - Pivot select
+     - 2-way and 6-way
+     - 8-way
+   * - Level 3 result select into the code unit
+     - none
+     - 15-bit 2-way
+
+The operand selects of a lane are AND-OR trees with one term per update and operand,
+so moving updates between lanes keeps their total at 30 terms per operand. The lanes
+gain only the merge of the early and late target paths. The level 3 pivots are used in
+the cycle the reciprocal unit delivers them, so only the four pivots of levels 1 and 2
+are held.
+
+The unit report of the synthesis after the change (``INV_INTERVAL = 16``, each unit
+mapped on its own) against r18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (flops) at r18
+     - Cells (flops) shared
+   * - Scaling
+     - 6,099 (859)
+     - 3,373 (657)
+   * - Elimination, three lanes at r18, one two-lane unit now
+     - 23,191 (1,940)
+     - 15,720 (1,479)
+   * - Reciprocal units
+     - 4,806 (472)
+     - 2,403 (236)
+   * - Code
+     - 1,633 (206)
+     - 1,633 (206)
+   * - Candidate queue, relabelling and branch Y entry
+     - 1,397 (418)
+     - 874 (174)
+   * - Inverse unit
+     - 37,126 (3,895)
+     - 24,003 (2,752)
+   * - Block, units summed
+     - 104,720 (19,602)
+     - 91,585 (18,459)
+   * - Block, flat netlist
+     - 89,711 cells, 14,289 um2
+     - 79,231 cells, 12,968 um2
+
+The two lanes hold 9,938 cells of multipliers, as two of the three lanes did before.
+
+Frame starts
+^^^^^^^^^^^^
+
+A shared resource is now used by one candidate over more than 16 cycles, so two
+candidates may meet on it. Within a frame the candidates issue exactly 16 cycles apart,
+and the table holds because no two uses of a resource share a residue. Across frames
+the spacing from the last candidate of one frame to the first of the next is
+``F(k+1) - F(k) - 272`` cycles. Two candidates can meet only at a spacing that equals a
+difference between two uses of one resource, and for the table above these
+differences, at 16 and beyond, are 17 to 25 (lane A uses cycles 3 to 28, lane B 4 to
+27, the reciprocal unit 0 to 25). Every spacing of 26 or more is free.
+
+The sequencer therefore starts a frame exactly 288 cycles after the previous one, or
+298 cycles or more after it, and never in between::
+
+    F(k) = F(k-1) + 288     if ready(k) <= F(k-1) + 288
+    F(k) = max(F(k-1) + 298, ready(k))     otherwise
+
+The sequencer applies the rule at every interval. Below an interval of 16 the unit
+keeps its separate levels, whose resources one candidate uses within one interval, so
+there the rule only holds a few pools that it need not hold. These cases show the
+rule:
+
+- Spacing 16. Frames 288 apart put the next frame's first candidate 16 cycles after
+  the last one, as within a frame.
+- Spacing 17. A pool ready at ``F(k-1) + 289`` would start its first candidate 17
+  cycles after the last one, and that candidate's ``X1.8`` at its cycle 11 would meet
+  the last candidate's ``Y3.1`` at cycle 28 on lane A. The rule holds the pool until
+  ``F(k-1) + 298``, a spacing of 26, at which the new candidate's first lane slot
+  (cycle 3, that is 29) follows the old one's last (28), and its first pivot (26)
+  follows the last pivot (25).
+- Long gap. A pool that arrives after an idle feeder starts at ``ready(k)``, at least
+  298 cycles after the previous frame, and meets nothing.
+
+The unit itself requires its candidates to issue exactly 16 cycles apart or at least
+26. Spacings of 17 to 25 corrupt the codes.
+
+A start on a 16-cycle grid would also separate the frames, but it can hold a late pool
+for 15 cycles against 9.
+
+Latency
+^^^^^^^
+
+The unit keeps ``D = 48``, so a pool fed at full rate keeps the latency of the frame
+schedule, ``718 + P - INV_INTERVAL + D = 756`` at ``P = 6``. A pool held by the start
+rule was ready at ``F(k-1) + 289`` or later, so its last beat came at ``F(k-1) + 285``
+or later and its frame starts at most 13 cycles after it, one cycle sooner than at full
+rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - Last beat to ``F(k)``
+     - Latency
+   * - Fed at full rate
+     - 14
+     - 756
+   * - Held by the start rule
+     - 13 at most
+     - 755 at most
+   * - After an idle feeder, unheld
+     - 4
+     - 746
+   * - Any, with a 16-cycle start grid instead
+     - 19 at most
+     - 761 at most
+
+The limit of 768 cycles leaves 12 cycles for any later deepening of the unit, against
+7 with the start grid. The rule costs throughput only for a feeder that idles 12 to 20 cycles
+within a pool (a pool is then ready 289 to 297 cycles after the previous frame, as the
+bench run ``pivots`` measures), which already misses the 288-cycle frame.
+
+Options
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Figures
+     - Taken
+   * - Two lanes with every resource's uses inside 16 cycles
+     - The 18 level 1 updates must read the scaled matrix within its 16 cycles, and
+       the level 3 updates come 20 cycles after the first level 1 update, so no
+       16-cycle window of one lane can hold both
+     - no
+   * - One reciprocal unit with every use inside 16 cycles
+     - the eight pivots span cycles 0 to 25
+     - no
+   * - Two lanes and one reciprocal unit on the modulo table, 16-cycle start grid
+     - as below, latency up to 761
+     - no
+   * - The same table with the start rule of 288 or at least 298 cycles
+     - -9,874 cells (elimination and reciprocal units), latency up to 756
+     - yes
+   * - Scaling spread over four cycles
+     - -2,726 cells, no added cycle
+     - yes
+   * - One lane
+     - 30 updates in 16 slots
+     - no
 
 Scan order from the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

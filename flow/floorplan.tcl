@@ -13,7 +13,8 @@ set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
 # OUTLINE
-# The core holds the scan netlist's cells and the SRAMs at the starting utilization, 3:2 wide.
+# The core was sized at RTL freeze for the scan netlist's cells and the SRAMs at the starting
+# utilization, 3:2 wide, and keeps that size, so a smaller netlist lowers the utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,9 +26,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area * $aspect_height / $aspect_width) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_width / $aspect_height / $site_width) * $site_width}]
+set core_width $core_width_um
+set core_height $core_height_um
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $core_utilization} {
+  fail [format "%.1f um2 of cells and SRAMs overfill the frozen core at %.1f%%" [expr {$cell_area + $macro_area}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 # The die is 3:2 as well, so the east and west margins are wider than the north and south
 # ones, by whole sites.

@@ -42,7 +42,9 @@ set reg_clock_port reg_clk
 set sync_first_stage first_stage
 
 # FLOORPLAN
-set core_utilization 0.46
+set core_utilization 0.46             ;# at RTL freeze, the most a later netlist may fill
+set core_width_um 226.80             ;# outline frozen at RTL freeze
+set core_height_um 151.20
 set aspect_width 3
 set aspect_height 2
 set core_margin 4.32                 ;# 16 rows, room for the pins to reach the core

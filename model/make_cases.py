@@ -269,6 +269,58 @@ def near_tie_pool(rng, tag, pivots):
     return directed_pool(tag, noise, ues, lists)
 
 
+# EXACT PIVOTS
+
+def codes_with_reciprocal_error(gram, ues, noise, pivot, error):
+    """Codes of a candidate when every elimination on one pivot value uses a reciprocal off by error."""
+    exact = model.pivot_reciprocal
+
+    def wrong(value):
+        reciprocal, shift = exact(value)
+        return (reciprocal + error if max(value, 1) == pivot else reciprocal), shift
+
+    model.pivot_reciprocal = wrong
+    try:
+        return model.evaluate_candidate(gram, ues, noise)
+    finally:
+        model.pivot_reciprocal = exact
+
+
+def exact_pivot_pool(rng, tag, pivots):
+    """Eight UEs on one strong common channel, each loaded diagonal equal to a level 1 pivot.
+
+    A loaded diagonal between 2048 and 8191 scales with e = 0, so it reaches level 1
+    unchanged. UEs 0 to 3 each lead candidates whose codes change when the reciprocal
+    of their pivot is one too high, or one too low, or both where any candidate shows it.
+    """
+    noise = rng.randint(1, 400)
+
+    # The last port of the common channel is given an eighth of its power, so that the
+    # other ports leave room for it to complete each diagonal exactly.
+    base = [complex_gauss(rng) for _ in range(model.PORTS - 1)]
+    power = sum(abs(h) ** 2 for h in base)
+    base = [h * math.sqrt(14 / power) for h in base] + [complex(1, 1)]
+    predictions = [predictions_with_diagonal(rng, base, rng.uniform(0.95, 0.999), pivot - noise)
+                   for pivot in pivots]
+    gram = model.correlator(predictions)
+    lists = []
+    for ue, pivot in enumerate(pivots[:4]):
+        missing = {-1, 1}
+        for _ in range(4000):
+            others = rng.sample([other for other in range(model.UES) if other != ue], rng.choice([2, 3]))
+            ues = others[:2] + [ue] + others[2:] if rng.random() < 0.5 else [ue] + others
+            codes = model.evaluate_candidate(gram, ues, noise)
+            shown = {error for error in missing if codes != codes_with_reciprocal_error(gram, ues, noise, pivot, error)}
+            if shown:
+                lists.append(ues)
+                missing -= shown
+            if not missing:
+                break
+        assert len(missing) < 2, f"no candidate shows a reciprocal error on pivot {pivot}"
+        assert pivot != 4201 or not missing, f"pivot 4201 shows no reciprocal error of {missing}"
+    ues = [exact_ue(rng, values) for values in predictions]
+    return directed_pool(tag, noise, ues, lists)
+
 # RUNS
 
 def plain_run(rng, clamp, pools, first_tag, table_select=0):
@@ -471,6 +523,26 @@ def malformed(rng, clamp):
     return RunCase(words, TABLE_FIRST + TABLE_SECOND + TABLE_FIRST, ue_enable, 0)
 
 
+def pivots(rng, clamp):
+    # The range ends, both sides of 4096, and a spread drawn over the range. A one-bit
+    # error in a seed of the reciprocal unit can show on a single mantissa, as it does
+    # on 4201, so that value is listed as well.
+    chosen = [2048, 2049, 4095, 4096, 4097, 4201, 8191]
+    chosen += rng.sample(sorted(set(range(2048, 8192)) - set(chosen)), 24 - len(chosen))
+    rng.shuffle(chosen)
+
+    # Idles before the last beat make pools 1, 3 and 4 ready 289, 297 and 293 cycles
+    # after the previous frame start, where the sequencer holds them until 298, and
+    # pool 5 ready after 298. Pool 2 follows its held predecessor at the full rate.
+    late = [0, 12, 0, 20, 16, 40]
+    words = []
+    for n in range(6):
+        checked = chosen[4 * n:4 * n + 4]
+        partners = rng.sample(range(2048, 8192), 4)
+        idles = [0] * (model.POOL_BEATS - 1) + [late[n]]
+        words += pool_words(exact_pivot_pool(rng, 0x0C1 + n, checked + partners), idles)
+    return RunCase(words, TABLE_FIRST + TABLE_SECOND + TABLE_FIRST, 0xFF, 0)
+
 RUNS = [
     ("workload", 1001, workload),
     ("backpressure", 1002, backpressure),
@@ -481,6 +553,7 @@ RUNS = [
     ("malformed", 1007, malformed),
     ("core_reset", 1008, core_reset),
     ("reg_reset", 1009, reg_reset),
+    ("pivots", 1010, pivots),
 ]
 
 # Events that a run must reach, or its case does not test what it is for.

@@ -1,15 +1,16 @@
-// One elimination level, its updates time-shared over the slots of the interval.
+// Elimination updates of one level, or of every level, time-shared over the slots of the interval.
 module sinr_eliminate #(
-  parameter  int LEVEL = 1,  // 4 runs levels 2 and 3 on one lane
+  parameter  int LEVEL = 1,  // 0 runs every level of both branches on two lanes
   parameter  int LANES = 1,
-  localparam int INPUTS = (LEVEL == 1) ? 16 : (LEVEL == 3) ? 8 : 18,
-  localparam int OPERATIONS = (LEVEL == 1) ? 9 : (LEVEL == 2) ? 8 : (LEVEL == 3) ? 4 : 12,
-  localparam int RESULTS = (LEVEL == 1) ? 9 : 8,
-  localparam int PIVOTS = (LEVEL == 1) ? 1 : (LEVEL == 2) ? 2 : (LEVEL == 3) ? 4 : 6,
-  localparam int SLOTS = (LEVEL == 1) ? (9 + LANES - 1) / LANES : (LEVEL == 2) ? 8 : (LEVEL == 3) ? 6 : 16
+  localparam int INPUTS = (LEVEL == 0) ? 32 : (LEVEL == 1) ? 16 : (LEVEL == 3) ? 8 : 18,
+  localparam int OPERATIONS = (LEVEL == 0) ? 30 : (LEVEL == 1) ? 9 : (LEVEL == 2) ? 8 : 4,
+  localparam int RESULTS = (LEVEL == 0) ? 26 : (LEVEL == 1) ? 9 : 8,
+  localparam int PIVOTS = (LEVEL == 0) ? 8 : (LEVEL == 1) ? 1 : (LEVEL == 2) ? 2 : 4,
+  localparam int SLOTS = (LEVEL == 0) ? 26 : (LEVEL == 1) ? (9 + LANES - 1) / LANES : (LEVEL == 2) ? 8 : 6
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic                        start,       // level input valid from this cycle
   input  logic [INPUTS-1:0][14:0]     entry,
   output logic                        pivot_valid,
@@ -18,7 +19,7 @@ module sinr_eliminate #(
   input  logic [4:0]                  shift,
   output logic [RESULTS-1:0][14:0]    result,      // levels 1 and 2, from start + 10 + slot
   output logic [14:0]                 stream,      // level 3, from start + 10 + slot
-  output logic                        done         // start + 10, level 3 start for LEVEL 4
+  output logic                        done         // start + 10, start + 20 for LEVEL 0
 );
 
   // OPERATION TABLE
@@ -31,15 +32,17 @@ module sinr_eliminate #(
   // slot 3, and level 3 forms both final Schur complements of each 2x2 result,
   // each with the other diagonal as pivot.
   typedef struct packed {
-    logic [4:0] x1;
-    logic [4:0] y1;
-    logic [4:0] x2;
-    logic [4:0] y2;
+    logic [5:0] x1;
+    logic [5:0] y1;
+    logic [5:0] x2;
+    logic [5:0] y2;
     logic       subtract;
-    logic [4:0] target;
+    logic [5:0] target;
     logic       diagonal;
     logic [2:0] pivot;
     logic [4:0] slot;
+    logic       lane;
+    logic       early;   // target read with the operands
   } operation_t;
 
   function automatic operation_t branch_operation(int level, int index);
@@ -47,52 +50,43 @@ module sinr_eliminate #(
     code = '0;
     if (level == 1) begin
       case (index)
-        0: code = '{x1: 14, y1: 14, x2: 15, y2: 15, subtract: 0, target: 3,  diagonal: 1, pivot: 0, slot: 0};
-        1: code = '{x1: 6,  y1: 14, x2: 7,  y2: 15, subtract: 1, target: 8,  diagonal: 0, pivot: 0, slot: 0};
-        2: code = '{x1: 6,  y1: 15, x2: 7,  y2: 14, subtract: 0, target: 9,  diagonal: 0, pivot: 0, slot: 0};
-        3: code = '{x1: 10, y1: 14, x2: 11, y2: 15, subtract: 1, target: 12, diagonal: 0, pivot: 0, slot: 0};
-        4: code = '{x1: 10, y1: 15, x2: 11, y2: 14, subtract: 0, target: 13, diagonal: 0, pivot: 0, slot: 0};
-        5: code = '{x1: 6,  y1: 6,  x2: 7,  y2: 7,  subtract: 0, target: 0,  diagonal: 1, pivot: 0, slot: 0};
-        6: code = '{x1: 10, y1: 10, x2: 11, y2: 11, subtract: 0, target: 1,  diagonal: 1, pivot: 0, slot: 0};
-        7: code = '{x1: 6,  y1: 10, x2: 7,  y2: 11, subtract: 0, target: 4,  diagonal: 0, pivot: 0, slot: 0};
-        8: code = '{x1: 7,  y1: 10, x2: 6,  y2: 11, subtract: 1, target: 5,  diagonal: 0, pivot: 0, slot: 0};
+        0: code = '{x1: 14, y1: 14, x2: 15, y2: 15, subtract: 0, target: 3,  diagonal: 1, pivot: 0, slot: 0, default: 0};
+        1: code = '{x1: 6,  y1: 14, x2: 7,  y2: 15, subtract: 1, target: 8,  diagonal: 0, pivot: 0, slot: 0, default: 0};
+        2: code = '{x1: 6,  y1: 15, x2: 7,  y2: 14, subtract: 0, target: 9,  diagonal: 0, pivot: 0, slot: 0, default: 0};
+        3: code = '{x1: 10, y1: 14, x2: 11, y2: 15, subtract: 1, target: 12, diagonal: 0, pivot: 0, slot: 0, default: 0};
+        4: code = '{x1: 10, y1: 15, x2: 11, y2: 14, subtract: 0, target: 13, diagonal: 0, pivot: 0, slot: 0, default: 0};
+        5: code = '{x1: 6,  y1: 6,  x2: 7,  y2: 7,  subtract: 0, target: 0,  diagonal: 1, pivot: 0, slot: 0, default: 0};
+        6: code = '{x1: 10, y1: 10, x2: 11, y2: 11, subtract: 0, target: 1,  diagonal: 1, pivot: 0, slot: 0, default: 0};
+        7: code = '{x1: 6,  y1: 10, x2: 7,  y2: 11, subtract: 0, target: 4,  diagonal: 0, pivot: 0, slot: 0, default: 0};
+        8: code = '{x1: 7,  y1: 10, x2: 6,  y2: 11, subtract: 1, target: 5,  diagonal: 0, pivot: 0, slot: 0, default: 0};
         default: code = '0;
       endcase
     end else if (level == 2) begin
       case (index)
-        0: code = '{x1: 1, y1: 1, x2: 2, y2: 2, subtract: 0, target: 5, diagonal: 1, pivot: 0, slot: 0};
-        1: code = '{x1: 3, y1: 3, x2: 4, y2: 4, subtract: 0, target: 6, diagonal: 1, pivot: 0, slot: 1};
-        2: code = '{x1: 1, y1: 3, x2: 2, y2: 4, subtract: 0, target: 7, diagonal: 0, pivot: 0, slot: 2};
-        3: code = '{x1: 2, y1: 3, x2: 1, y2: 4, subtract: 1, target: 8, diagonal: 0, pivot: 0, slot: 3};
+        0: code = '{x1: 1, y1: 1, x2: 2, y2: 2, subtract: 0, target: 5, diagonal: 1, pivot: 0, slot: 0, default: 0};
+        1: code = '{x1: 3, y1: 3, x2: 4, y2: 4, subtract: 0, target: 6, diagonal: 1, pivot: 0, slot: 1, default: 0};
+        2: code = '{x1: 1, y1: 3, x2: 2, y2: 4, subtract: 0, target: 7, diagonal: 0, pivot: 0, slot: 2, default: 0};
+        3: code = '{x1: 2, y1: 3, x2: 1, y2: 4, subtract: 1, target: 8, diagonal: 0, pivot: 0, slot: 3, default: 0};
         default: code = '0;
       endcase
     end else begin
       case (index)
-        0: code = '{x1: 2, y1: 2, x2: 3, y2: 3, subtract: 0, target: 1, diagonal: 1, pivot: 0, slot: 0};
-        1: code = '{x1: 2, y1: 2, x2: 3, y2: 3, subtract: 0, target: 0, diagonal: 1, pivot: 1, slot: 1};
+        0: code = '{x1: 2, y1: 2, x2: 3, y2: 3, subtract: 0, target: 1, diagonal: 1, pivot: 0, slot: 0, default: 0};
+        1: code = '{x1: 2, y1: 2, x2: 3, y2: 3, subtract: 0, target: 0, diagonal: 1, pivot: 1, slot: 1, default: 0};
         default: code = '0;
       endcase
     end
     return code;
   endfunction
 
-  // Levels 2 and 3 take branch Y four slots after branch X, and level 3 of
-  // LEVEL 4 follows ten slots after level 2, on the results of level 2.
-  function automatic operation_t shared_operation(int level, int index, logic [4:0] input_base,
-                                                  logic [2:0] pivot_base, logic [4:0] slot_base);
+  // Levels 2 and 3 take branch Y four slots after branch X.
+  function automatic operation_t shared_operation(int level, int index);
     operation_t code;
-    logic [4:0] inputs;
+    logic [5:0] inputs;
     int         operations;
     operations = (level == 2) ? 8 : 4;
-    inputs = (level == 2) ? 5'd9 : 5'd4;
+    inputs = (level == 2) ? 6'd9 : 6'd4;
     code = branch_operation(level, index % (operations / 2));
-    code.x1 += input_base;
-    code.y1 += input_base;
-    code.x2 += input_base;
-    code.y2 += input_base;
-    code.target += input_base;
-    code.pivot += pivot_base;
-    code.slot += slot_base;
     if (index >= operations / 2) begin
       code.x1 += inputs;
       code.y1 += inputs;
@@ -105,17 +99,58 @@ module sinr_eliminate #(
     return code;
   endfunction
 
+  // LEVEL 0 issues the updates of both branches on two lanes in the slots below,
+  // numbered as at the other levels. Its inputs are the scaled entries, then the
+  // same entries relabelled for branch Y, then its own results: level 1 of X and
+  // of Y, then level 2 of X and of Y. Levels 1 and 2 of Y run beside those of X
+  // in the slots that X leaves free, so that no two updates of a lane and no two
+  // pivots fall on one slot modulo 16.
+  localparam logic [29:0][4:0] SHARED_SLOT = {
+    5'd25, 5'd24, 5'd21, 5'd20,
+    5'd16, 5'd15, 5'd14, 5'd13, 5'd13, 5'd12, 5'd11, 5'd10,
+    5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd3, 5'd2, 5'd1,
+    5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0
+  };
+  localparam logic [29:0] SHARED_LANE = 30'b0111_1111_0000_111111111_000000000;
+
+  function automatic operation_t shared_schedule(int index);
+    operation_t code;
+    logic [5:0] base;
+    if (index < 18) begin
+      code = branch_operation(1, index % 9);
+      base = (index < 9) ? 6'd0 : 6'd16;
+      code.pivot = (index < 9) ? 3'd0 : 3'd1;
+      code.early = 1'b1;
+    end else if (index < 26) begin
+      code = branch_operation(2, (index - 18) % 4);
+      base = (index < 22) ? 6'd32 : 6'd41;
+      code.pivot = (index < 22) ? 3'd2 : 3'd3;
+    end else begin
+      code = branch_operation(3, (index - 26) % 2);
+      base = (index < 28) ? 6'd50 : 6'd54;
+      code.pivot += (index < 28) ? 3'd4 : 3'd6;
+    end
+    code.x1 += base;
+    code.y1 += base;
+    code.x2 += base;
+    code.y2 += base;
+    code.target += base;
+    code.slot = SHARED_SLOT[index];
+    code.lane = SHARED_LANE[index];
+    return code;
+  endfunction
+
   function automatic operation_t operation(int index);
     operation_t code;
     case (LEVEL)
+      0: code = shared_schedule(index);
       1: begin
         code = branch_operation(1, index);
         code.slot = 5'(index / LANES);
+        code.early = 1'b1;
       end
-      2: code = shared_operation(2, index, 5'd0, 3'd0, 5'd0);
-      3: code = shared_operation(3, index, 5'd0, 3'd0, 5'd0);
-      default: code = (index < 8) ? shared_operation(2, index, 5'd0, 3'd0, 5'd0) :
-                                    shared_operation(3, index - 8, 5'd18, 3'd2, 5'd10);
+      2: code = shared_operation(2, index);
+      default: code = shared_operation(3, index);
     endcase
     return code;
   endfunction
@@ -129,29 +164,85 @@ module sinr_eliminate #(
   endfunction
 
   // Pivot n: its entry and its slot
-  function automatic logic [PIVOTS-1:0][4:0] pivot_table(bit slot);
-    logic [PIVOTS-1:0][4:0] entries;
+  localparam logic [7:0][5:0] SHARED_PIVOT_INPUT = {6'd55, 6'd54, 6'd51, 6'd50, 6'd41, 6'd32, 6'd18, 6'd2};
+  localparam logic [7:0][4:0] SHARED_PIVOT_SLOT = {5'd25, 5'd24, 5'd21, 5'd20, 5'd11, 5'd10, 5'd1, 5'd0};
+
+  function automatic logic [PIVOTS-1:0][5:0] pivot_table(bit slot);
+    logic [PIVOTS-1:0][5:0] entries;
     for (int n = 0; n < PIVOTS; n++) begin
       case (LEVEL)
-        1: entries[n] = slot ? 5'd0 : 5'd2;
-        2: entries[n] = slot ? 5'(4 * n) : 5'(9 * n);
-        3: entries[n] = 5'(n + 2 * (n / 2));
-        default: entries[n] = (n < 2) ? (slot ? 5'(4 * n) : 5'(9 * n)) : 5'((slot ? 8 : 16) + n + 2 * ((n - 2) / 2));
+        0: entries[n] = slot ? 6'(SHARED_PIVOT_SLOT[n]) : SHARED_PIVOT_INPUT[n];
+        1: entries[n] = slot ? 6'd0 : 6'd2;
+        2: entries[n] = slot ? 6'(4 * n) : 6'(9 * n);
+        default: entries[n] = 6'(n + 2 * (n / 2));
       endcase
     end
     return entries;
   endfunction
 
   localparam operation_t [OPERATIONS-1:0] OPERATION = operation_table();
-  localparam logic [PIVOTS-1:0][4:0]      PIVOT_INPUT = pivot_table(1'b0);
-  localparam logic [PIVOTS-1:0][4:0]      PIVOT_SLOT = pivot_table(1'b1);
+  localparam logic [PIVOTS-1:0][5:0]      PIVOT_INPUT = pivot_table(1'b0);
+  localparam logic [PIVOTS-1:0][5:0]      PIVOT_SLOT = pivot_table(1'b1);
+
+  // LANE TABLES
+  function automatic bit on_lane(int n, int lane);
+    if (LEVEL == 0) begin
+      return OPERATION[n].lane == 1'(lane);
+    end
+    return LEVEL != 1 || n % LANES == lane;
+  endfunction
 
   // Level 1 reads its targets with the operands, because its input register is
   // reloaded after INV_INTERVAL cycles. Levels 2 and 3 read them three cycles
   // later, when the previous level has written them.
-  localparam bit TARGET_EARLY = (LEVEL == 1);
-  localparam int SOURCES = (LEVEL == 4) ? INPUTS + RESULTS : INPUTS;
+  function automatic bit lane_has(int lane, bit early);
+    for (int n = 0; n < OPERATIONS; n++) begin
+      if (on_lane(n, lane) && OPERATION[n].early == early) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A pivot register is needed only where an update issues after the unit's output
+  // has moved on to the next pivot.
+  function automatic bit pivot_held(int p);
+    for (int n = 0; n < OPERATIONS; n++) begin
+      if (int'(OPERATION[n].pivot) == p && OPERATION[n].slot != PIVOT_SLOT[p][4:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // LEVEL 0 overlaps candidates that start 16 cycles apart.
+  function automatic bit shared_conflict();
+    logic [1:0][15:0] lane_used;
+    logic [15:0]      pivot_used;
+    lane_used = '0;
+    pivot_used = '0;
+    for (int n = 0; n < OPERATIONS; n++) begin
+      if (lane_used[OPERATION[n].lane][OPERATION[n].slot % 16]) begin
+        return 1'b1;
+      end
+      lane_used[OPERATION[n].lane][OPERATION[n].slot % 16] = 1'b1;
+    end
+    for (int p = 0; p < PIVOTS; p++) begin
+      if (pivot_used[PIVOT_SLOT[p] % 16]) begin
+        return 1'b1;
+      end
+      pivot_used[PIVOT_SLOT[p] % 16] = 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  if (LEVEL == 0 && shared_conflict()) begin : g_conflict
+    $error("two updates of a lane or two pivots share a slot modulo 16");
+  end
+
+  localparam int SOURCES = (LEVEL == 0) ? INPUTS + RESULTS : INPUTS;
   localparam int LAST_STAGE = 8 + SLOTS;
+  localparam int DONE = (LEVEL == 0) ? 20 : 10;
 
   // SLOT TIMING
   logic [LAST_STAGE:1] timing;
@@ -166,13 +257,13 @@ module sinr_eliminate #(
   end
 
   assign at = {timing, start};
-  assign done = timing[10];
+  assign done = timing[DONE];
 
   // SOURCES
-  // LEVEL 4 reads the level 2 results it has written as entries 18 to 25.
+  // LEVEL 0 reads its own results after its 32 inputs.
   logic [SOURCES-1:0][14:0] source;
 
-  if (LEVEL == 4) begin : g_own_results
+  if (LEVEL == 0) begin : g_own_results
     assign source = {result, entry};
   end else begin : g_inputs
     assign source = entry;
@@ -188,19 +279,30 @@ module sinr_eliminate #(
     for (int n = 0; n < PIVOTS; n++) begin
       if (at[int'(PIVOT_SLOT[n])]) begin
         pivot_valid = 1'b1;
-        pivot = source[PIVOT_INPUT[n]][13:0];
+        pivot |= source[PIVOT_INPUT[n]][13:0];
       end
     end
   end
 
   for (genvar n = 0; n < PIVOTS; n++) begin : g_pivot
-    always_ff @(posedge clk) begin
-      if (at[int'(PIVOT_SLOT[n]) + 5]) begin
-        pivot_reciprocal[n] <= reciprocal;
-        pivot_shift[n] <= shift;
-      end
+    if (pivot_held(n)) begin : g_held
+      sinr_gated_register #(
+        .WIDTH(20)
+      ) u_held (
+        .clk    (clk),
+        .scan_en(scan_en),
+        .enable (at[int'(PIVOT_SLOT[n]) + 5]),
+        .d      ({shift, reciprocal}),
+        .q      ({pivot_shift[n], pivot_reciprocal[n]})
+      );
+    end else begin : g_direct
+      assign pivot_reciprocal[n] = '0;
+      assign pivot_shift[n] = '0;
     end
   end
+
+  logic [LANES-1:0][14:0] lane_update;
+  logic [LANES-1:0]       lane_stream;
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -287,13 +389,15 @@ module sinr_eliminate #(
         subtract_select = 1'b0;
         target_early_select = '0;
         for (int n = 0; n < OPERATIONS; n++) begin
-          if ((LEVEL != 1 || n % LANES == lane) && at[3 + int'(OPERATION[n].slot)]) begin
+          if (on_lane(n, lane) && at[3 + int'(OPERATION[n].slot)]) begin
             x1_select |= source[OPERATION[n].x1];
             y1_select |= source[OPERATION[n].y1];
             x2_select |= source[OPERATION[n].x2];
             y2_select |= source[OPERATION[n].y2];
             subtract_select |= OPERATION[n].subtract;
-            target_early_select |= source[OPERATION[n].target];
+            if (OPERATION[n].early) begin
+              target_early_select |= source[OPERATION[n].target];
+            end
           end
         end
       end
@@ -384,8 +488,8 @@ module sinr_eliminate #(
       reciprocal_select = '0;
       shift_select = '0;
       for (int n = 0; n < OPERATIONS; n++) begin
-        if ((LEVEL != 1 || n % LANES == lane) && at[5 + int'(OPERATION[n].slot)]) begin
-          if (OPERATION[n].slot == PIVOT_SLOT[OPERATION[n].pivot]) begin
+        if (on_lane(n, lane) && at[5 + int'(OPERATION[n].slot)]) begin
+          if (OPERATION[n].slot == PIVOT_SLOT[OPERATION[n].pivot][4:0]) begin
             reciprocal_select |= reciprocal;
             shift_select |= shift;
           end else begin
@@ -404,7 +508,7 @@ module sinr_eliminate #(
     always_comb begin
       target_late_select = '0;
       for (int n = 0; n < OPERATIONS; n++) begin
-        if ((LEVEL != 1 || n % LANES == lane) && at[6 + int'(OPERATION[n].slot)]) begin
+        if (on_lane(n, lane) && !OPERATION[n].early && at[6 + int'(OPERATION[n].slot)]) begin
           target_late_select |= source[OPERATION[n].target];
         end
       end
@@ -476,7 +580,11 @@ module sinr_eliminate #(
     logic [14:0] target_scaled;
     logic [14:0] target_half;
 
-    if (TARGET_EARLY) begin : g_target_early
+    // An early target is carried three cycles and then merged with the late one,
+    // which is zero in that cycle.
+    logic [14:0] target_carried;
+
+    if (lane_has(lane, 1'b1)) begin : g_target_early
       logic [14:0] target_dot;
       logic [14:0] target_product;
       logic [14:0] target_sum;
@@ -485,12 +593,15 @@ module sinr_eliminate #(
         target_dot <= target_early_select;
         target_product <= target_dot;
         target_sum <= target_product;
-        target_partial <= target_sum;
       end
+
+      assign target_carried = target_sum;
     end else begin : g_target_late
-      always_ff @(posedge clk) begin
-        target_partial <= target_late_select;
-      end
+      assign target_carried = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      target_partial <= target_carried | target_late_select;
     end
 
     always_ff @(posedge clk) begin
@@ -503,7 +614,7 @@ module sinr_eliminate #(
     always_comb begin
       diagonal_select = 1'b0;
       for (int n = 0; n < OPERATIONS; n++) begin
-        if ((LEVEL != 1 || n % LANES == lane) && at[9 + int'(OPERATION[n].slot)]) begin
+        if (on_lane(n, lane) && at[9 + int'(OPERATION[n].slot)]) begin
           diagonal_select |= OPERATION[n].diagonal;
         end
       end
@@ -538,20 +649,32 @@ module sinr_eliminate #(
     end
 
     // Results
-    if (LEVEL >= 3) begin : g_stream
-      always_ff @(posedge clk) begin
-        stream <= update;
+    logic stream_write;
+
+    always_comb begin
+      stream_write = 1'b0;
+      for (int n = RESULTS; n < OPERATIONS; n++) begin
+        if (on_lane(n, lane) && at[9 + int'(OPERATION[n].slot)]) begin
+          stream_write = 1'b1;
+        end
       end
     end
 
+    assign lane_stream[lane] = stream_write;
+    assign lane_update[lane] = update;
+
     if (LEVEL != 3) begin : g_registers
       for (genvar n = 0; n < RESULTS; n++) begin : g_operation
-        if ((LEVEL != 1 || n % LANES == lane)) begin : g_write
-          always_ff @(posedge clk) begin
-            if (at[9 + int'(OPERATION[n].slot)]) begin
-              result[n] <= update;
-            end
-          end
+        if (on_lane(n, lane)) begin : g_write
+          sinr_gated_register #(
+            .WIDTH(15)
+          ) u_result (
+            .clk    (clk),
+            .scan_en(scan_en),
+            .enable (at[9 + int'(OPERATION[n].slot)]),
+            .d      (update),
+            .q      (result[n])
+          );
         end
       end
     end
@@ -561,7 +684,17 @@ module sinr_eliminate #(
     assign result = '0;
   end
 
-  if (LEVEL < 3) begin : g_no_stream
+  // The code unit takes level 3 results from this register, and with two lanes
+  // from the lane that holds the update.
+  if (LEVEL == 0) begin : g_shared_stream
+    always_ff @(posedge clk) begin
+      stream <= lane_stream[1] ? lane_update[1] : lane_update[0];
+    end
+  end else if (LEVEL == 3) begin : g_stream
+    always_ff @(posedge clk) begin
+      stream <= lane_update[0];
+    end
+  end else begin : g_no_stream
     assign stream = '0;
   end
 

@@ -107,12 +107,8 @@ module sinr_inverse #(
   assign head = queue[read_pointer];
 
   // BRANCH INPUTS
-  // Branch Y runs branch X's schedule four cycles later on the slots relabelled
-  // 2, 3, 0, 1, so that levels 2 and 3 and the reciprocal units serve both.
-  logic [3:0]        branch_y_delay;
-  logic              branch_y_start;
+  // Branch Y runs on the slots relabelled 2, 3, 0, 1.
   logic [15:0][14:0] relabelled;
-  logic [15:0][14:0] branch_y_entry;
 
   assign relabelled[0] = scaled[2];
   assign relabelled[1] = scaled[3];
@@ -131,113 +127,117 @@ module sinr_inverse #(
   assign relabelled[14] = scaled[4];
   assign relabelled[15] = scaled[5];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      branch_y_delay <= '0;
-    end else begin
-      branch_y_delay <= {branch_y_delay[2:0], scaled_valid};
-    end
-  end
-
-  assign branch_y_start = branch_y_delay[3];
-
-  logic [239:0] relabelled_bits;
-  logic [239:0] branch_y_entry_bits;
-
-  assign relabelled_bits = relabelled;
-  assign branch_y_entry = branch_y_entry_bits;
-
-  for (genvar g = 0; g < 4; g++) begin : g_branch_y_entry
-    logic gated_clk;
-
-    sinr_clock_gate u_clock_gate (
-      .clk        (clk),
-      .enable     (branch_y_delay[2]),
-      .test_enable(scan_en),
-      .gated_clk  (gated_clk)
-    );
-
-    logic [59:0] value;
-
-    always_ff @(posedge gated_clk) begin
-      value <= relabelled_bits[60 * g +: 60];
-    end
-
-    assign branch_y_entry_bits[60 * g +: 60] = value;
-  end
-
   // ELIMINATION LEVELS
-  // One reciprocal unit per level, shared by both branches. A unit shared by
-  // levels 1 and 2 would meet the next pool's first candidate when the gap
-  // between pools is 10 or 14 cycles.
-  logic             pivot_valid_1_y;
-  logic [13:0]      pivot_1_x;
-  logic [13:0]      pivot_1_y;
-  logic [2:0][13:0] pivot;
-  logic [2:0][14:0] reciprocal;
-  logic [2:0][4:0]  shift;
+  logic        level_2_done;
+  logic [14:0] schur;
 
-  logic [17:0][14:0] level_1;
-  logic              level_1_done;
-  logic              level_2_done;
-  logic [14:0]       schur;
+  if (INV_INTERVAL >= 16) begin : g_shared
+    // Two lanes and one reciprocal unit take every update and pivot of both
+    // branches on a table that repeats every 16 cycles. One candidate holds a lane
+    // for up to 26 cycles, so candidates must issue 16 cycles apart or at least 26.
+    logic [13:0] pivot;
+    logic [14:0] reciprocal;
+    logic [4:0]  shift;
 
-  sinr_eliminate #(
-    .LEVEL(1),
-    .LANES(LEVEL_1_LANES)
-  ) u_level_1_x (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (scaled_valid),
-    .entry      (scaled),
-    .pivot_valid(),
-    .pivot      (pivot_1_x),
-    .reciprocal (reciprocal[0]),
-    .shift      (shift[0]),
-    .result     (level_1[8:0]),
-    .stream     (),
-    .done       (level_1_done)
-  );
-
-  sinr_eliminate #(
-    .LEVEL(1),
-    .LANES(LEVEL_1_LANES)
-  ) u_level_1_y (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (branch_y_start),
-    .entry      (branch_y_entry),
-    .pivot_valid(pivot_valid_1_y),
-    .pivot      (pivot_1_y),
-    .reciprocal (reciprocal[0]),
-    .shift      (shift[0]),
-    .result     (level_1[17:9]),
-    .stream     (),
-    .done       ()
-  );
-
-  // Levels 2 and 3 share one lane and one reciprocal unit when the interval
-  // leaves room for both: their slots then fall apart for every candidate gap.
-  if (INV_INTERVAL >= 16) begin : g_levels_2_3
     sinr_eliminate #(
-      .LEVEL(4),
-      .LANES(1)
-    ) u_levels_2_3 (
+      .LEVEL(0),
+      .LANES(2)
+    ) u_eliminate (
       .clk        (clk),
       .rst        (rst),
-      .start      (level_1_done),
-      .entry      (level_1),
+      .scan_en    (scan_en),
+      .start      (scaled_valid),
+      .entry      ({relabelled, scaled}),
       .pivot_valid(),
-      .pivot      (pivot[1]),
-      .reciprocal (reciprocal[1]),
-      .shift      (shift[1]),
+      .pivot      (pivot),
+      .reciprocal (reciprocal),
+      .shift      (shift),
       .result     (),
       .stream     (schur),
       .done       (level_2_done)
     );
 
-    assign pivot[2] = '0;
-  end else begin : g_level_2_level_3
+    sinr_reciprocal u_reciprocal (
+      .clk       (clk),
+      .pivot     (pivot),
+      .reciprocal(reciprocal),
+      .shift     (shift)
+    );
+  end else begin : g_levels
+    // Branch Y runs branch X's schedule four cycles later, so that levels 2 and 3
+    // and the reciprocal units serve both. A unit shared by levels 1 and 2 would
+    // meet the next pool's first candidate when the gap between pools is 10 or 14
+    // cycles.
+    logic [3:0]        branch_y_delay;
+    logic              branch_y_start;
+    logic [15:0][14:0] branch_y_entry;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        branch_y_delay <= '0;
+      end else begin
+        branch_y_delay <= {branch_y_delay[2:0], scaled_valid};
+      end
+    end
+
+    assign branch_y_start = branch_y_delay[3];
+
+    sinr_gated_register #(
+      .WIDTH(240)
+    ) u_branch_y_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .enable (branch_y_delay[2]),
+      .d      (relabelled),
+      .q      (branch_y_entry)
+    );
+
+    logic             pivot_valid_1_y;
+    logic [13:0]      pivot_1_x;
+    logic [13:0]      pivot_1_y;
+    logic [2:0][13:0] pivot;
+    logic [2:0][14:0] reciprocal;
+    logic [2:0][4:0]  shift;
+
+    logic [17:0][14:0] level_1;
+    logic              level_1_done;
+
+    sinr_eliminate #(
+      .LEVEL(1),
+      .LANES(LEVEL_1_LANES)
+    ) u_level_1_x (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .start      (scaled_valid),
+      .entry      (scaled),
+      .pivot_valid(),
+      .pivot      (pivot_1_x),
+      .reciprocal (reciprocal[0]),
+      .shift      (shift[0]),
+      .result     (level_1[8:0]),
+      .stream     (),
+      .done       (level_1_done)
+    );
+
+    sinr_eliminate #(
+      .LEVEL(1),
+      .LANES(LEVEL_1_LANES)
+    ) u_level_1_y (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .start      (branch_y_start),
+      .entry      (branch_y_entry),
+      .pivot_valid(pivot_valid_1_y),
+      .pivot      (pivot_1_y),
+      .reciprocal (reciprocal[0]),
+      .shift      (shift[0]),
+      .result     (level_1[17:9]),
+      .stream     (),
+      .done       ()
+    );
+
     logic [7:0][14:0] level_2;
 
     sinr_eliminate #(
@@ -246,6 +246,7 @@ module sinr_inverse #(
     ) u_level_2 (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .start      (level_1_done),
       .entry      (level_1),
       .pivot_valid(),
@@ -263,6 +264,7 @@ module sinr_inverse #(
     ) u_level_3 (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .start      (level_2_done),
       .entry      (level_2),
       .pivot_valid(),
@@ -273,24 +275,17 @@ module sinr_inverse #(
       .stream     (schur),
       .done       ()
     );
-  end
 
-  assign pivot[0] = pivot_valid_1_y ? pivot_1_y : pivot_1_x;
+    assign pivot[0] = pivot_valid_1_y ? pivot_1_y : pivot_1_x;
 
-  localparam int RECIPROCAL_UNITS = (INV_INTERVAL >= 16) ? 2 : 3;
-
-  for (genvar level = 0; level < RECIPROCAL_UNITS; level++) begin : g_reciprocal
-    sinr_reciprocal u_reciprocal (
-      .clk       (clk),
-      .pivot     (pivot[level]),
-      .reciprocal(reciprocal[level]),
-      .shift     (shift[level])
-    );
-  end
-
-  if (RECIPROCAL_UNITS == 2) begin : g_no_third_reciprocal
-    assign reciprocal[2] = '0;
-    assign shift[2] = '0;
+    for (genvar level = 0; level < 3; level++) begin : g_reciprocal
+      sinr_reciprocal u_reciprocal (
+        .clk       (clk),
+        .pivot     (pivot[level]),
+        .reciprocal(reciprocal[level]),
+        .shift     (shift[level])
+      );
+    end
   end
 
   // CODE STREAM

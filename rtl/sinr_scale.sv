@@ -1,4 +1,4 @@
-// Noise loading and per-slot power-of-two scaling of a candidate matrix.
+// Noise loading and per-slot power-of-two scaling of a candidate matrix, four entries a cycle.
 module sinr_scale (
   input  logic                 clk,
   input  logic                 rst,
@@ -11,25 +11,27 @@ module sinr_scale (
   input  logic [19:0]          noise_floor,  // max(noise, 1)
   output logic [3:0][3:0]      exponent,     // one cycle after valid
   output logic                 scaled_valid, // three cycles after valid
-  output logic [15:0][14:0]    scaled        // held until the next scaled_valid
+  output logic [15:0][14:0]    scaled        // entries 4g to 4g + 3 from g cycles after scaled_valid
 );
 
   localparam int PAIR_FIRST [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_SECOND [6] = '{1, 2, 3, 2, 3, 3};
 
-  // VALID PIPELINE
-  logic valid_exponent;
-  logic valid_half;
+  // VALID AND GROUP PIPELINE
+  // Group g holds entries 4g to 4g + 3. It is shifted g + 1 cycles after valid and
+  // rounded one cycle later.
+  logic [3:0] shift_group;
+  logic [3:0] round_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_exponent <= 1'b0;
-      valid_half <= 1'b0;
+      shift_group <= '0;
+      round_group <= '0;
       scaled_valid <= 1'b0;
     end else begin
-      valid_exponent <= valid;
-      valid_half <= valid_exponent;
-      scaled_valid <= valid_half;
+      shift_group <= {shift_group[2:0], valid};
+      round_group <= shift_group;
+      scaled_valid <= round_group[0];
     end
   end
 
@@ -70,16 +72,32 @@ module sinr_scale (
     end
   end
 
+  // CAPTURE
+  // The gathered entries change in the cycle after valid, and the groups read them
+  // for four cycles.
   logic [3:0][20:0]      loaded;
   logic [3:0]            real_loaded;
   logic [5:0][1:0][19:0] pair;
 
-  always_ff @(posedge clk) begin
-    loaded <= loaded_next;
-    exponent <= exponent_next;
-    real_loaded <= real_slot;
-    pair <= pair_next;
-  end
+  sinr_gated_register #(
+    .WIDTH(104)
+  ) u_capture_diagonal (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (valid),
+    .d      ({loaded_next, exponent_next, real_slot}),
+    .q      ({loaded, exponent, real_loaded})
+  );
+
+  sinr_gated_register #(
+    .WIDTH(240)
+  ) u_capture_pair (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (valid),
+    .d      (pair_next),
+    .q      (pair)
+  );
 
   // SHIFT WITH ROUND AND STICKY BITS
   // Returns the value scaled by 2^-amount to one bit below the result, and the
@@ -101,51 +119,60 @@ module sinr_scale (
     end
   endfunction
 
-  logic [15:0][16:0] half_next;
-  logic [15:0]       sticky_next;
+  // GROUP SELECT
+  logic [5:0][4:0]         pair_amount;
+  logic [3:0][21:0]        value;
+  logic [3:0][4:0]         amount;
+  logic [3:0]              pad;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [4:0] amount;
-      amount = {exponent[i], 1'b0};
-      if (real_loaded[i]) begin
-        {half_next[i], sticky_next[i]} = shift_half({1'b0, loaded[i]}, amount);
-      end else begin
-        half_next[i] = 17'd16384;
-        sticky_next[i] = 1'b0;
-      end
-    end
     for (int p = 0; p < 6; p++) begin
-      logic signed [4:0] amount;
-      amount = {exponent[PAIR_FIRST[p]][3], exponent[PAIR_FIRST[p]]} + {exponent[PAIR_SECOND[p]][3], exponent[PAIR_SECOND[p]]};
-      for (int c = 0; c < 2; c++) begin
-        {half_next[4 + 2 * p + c], sticky_next[4 + 2 * p + c]} = shift_half({{2{pair[p][c][19]}}, pair[p][c]}, amount);
+      pair_amount[p] = {exponent[PAIR_FIRST[p]][3], exponent[PAIR_FIRST[p]]} + {exponent[PAIR_SECOND[p]][3], exponent[PAIR_SECOND[p]]};
+    end
+    for (int j = 0; j < 4; j++) begin
+      value[j] = {22{shift_group[0]}} & {1'b0, loaded[j]};
+      amount[j] = {5{shift_group[0]}} & {exponent[j], 1'b0};
+      pad[j] = shift_group[0] & !real_loaded[j];
+      for (int g = 1; g < 4; g++) begin
+        value[j] |= {22{shift_group[g]}} & {{2{pair[2 * g - 2 + j / 2][j % 2][19]}}, pair[2 * g - 2 + j / 2][j % 2]};
+        amount[j] |= {5{shift_group[g]}} & pair_amount[2 * g - 2 + j / 2];
       end
     end
   end
 
-  logic [15:0][16:0] half;
-  logic [15:0]       sticky;
+  // SHIFT
+  logic [3:0][17:0] half_next;
 
-  always_ff @(posedge clk) begin
-    half <= half_next;
-    sticky <= sticky_next;
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      half_next[j] = pad[j] ? {17'd16384, 1'b0} : shift_half(value[j], amount[j]);
+    end
   end
+
+  logic [3:0][17:0] half;
+
+  sinr_gated_register #(
+    .WIDTH(72)
+  ) u_half (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (|shift_group),
+    .d      (half_next),
+    .q      (half)
+  );
 
   // ROUND
-  logic [15:0][14:0] rounded;
+  logic [3:0][14:0] rounded;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      rounded[i] = half[i][15:1] + {14'd0, half[i][0] & (sticky[i] | half[i][1])};
+    for (int j = 0; j < 4; j++) begin
+      rounded[j] = half[j][16:2] + {14'd0, half[j][1] & (half[j][0] | half[j][2])};
     end
   end
 
-  // Four clock gates of 60 flops
-  logic [239:0] rounded_bits;
+  // One clock gate of 60 flops a group
   logic [239:0] scaled_bits;
 
-  assign rounded_bits = rounded;
   assign scaled = scaled_bits;
 
   for (genvar g = 0; g < 4; g++) begin : g_scaled
@@ -153,7 +180,7 @@ module sinr_scale (
 
     sinr_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (valid_half),
+      .enable     (round_group[g]),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -161,7 +188,7 @@ module sinr_scale (
     logic [59:0] value;
 
     always_ff @(posedge gated_clk) begin
-      value <= rounded_bits[60 * g +: 60];
+      value <= rounded;
     end
 
     assign scaled_bits[60 * g +: 60] = value;

@@ -33,6 +33,7 @@ module sinr_sequencer #(
 );
 
   localparam int FRAME = 288;
+  localparam int LATE_START = FRAME + 10;
   localparam int GATE_OFFSET = 12;
   localparam int PREDICTOR_READS = 256;
   localparam int CORRELATOR_OFFSET = 112 + LANE_LATENCY;
@@ -90,12 +91,15 @@ module sinr_sequencer #(
 
   // POOL START
   // A pool starts once it is written, a result slot is free and the previous frame has
-  // run 288 cycles. The counter rests at FRAME between pools.
-  assign start = pool_ready && (credits != 2'd0) && (frame_count >= 9'(FRAME - 1));
+  // run exactly 288 cycles or at least LATE_START. The inverse unit's shared lanes
+  // would meet the previous frame's last candidate at a frame spacing of 289 to 297.
+  // The counter rests at LATE_START - 1 between pools.
+  assign start = pool_ready && (credits != 2'd0) &&
+                 (frame_count == 9'(FRAME - 1) || frame_count == 9'(LATE_START - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_count <= 9'(FRAME);
+      frame_count <= 9'(LATE_START - 1);
       frame_start <= 1'b0;
       pool_parity <= 1'b1;
       credits <= 2'd3;
@@ -105,7 +109,7 @@ module sinr_sequencer #(
       if (start) begin
         frame_count <= '0;
         pool_parity <= !pool_parity;
-      end else if (frame_count != 9'(FRAME)) begin
+      end else if (frame_count != 9'(LATE_START - 1)) begin
         frame_count <= frame_count + 9'd1;
       end
     end

@@ -19,7 +19,6 @@ if {![llength $rows]} {
   exit 1
 }
 set site_master [[lindex $rows 0] getSite]
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
 # AREA
@@ -45,20 +44,19 @@ if {$cell_area <= 0 || $macro_area <= 0 || $core_width <= 0 || $core_height <= 0
   exit 1
 }
 
-# STARTING UTILIZATION
-# The core is the exact 3:2 rectangle at the target, brought to whole rows in height and
-# whole sites in width, so each edge may differ from it by one grid step either way.
-set ratio [expr {double($aspect_width) / $aspect_height}]
-set exact_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $ratio)}]
-set largest [expr {($exact_height + $row_height) * ($ratio * ($exact_height + $row_height) + $site_width)}]
-set smallest [expr {($exact_height - $row_height) * ($ratio * ($exact_height - $row_height) - $site_width)}]
+# FROZEN OUTLINE
+# The core keeps the size fixed at RTL freeze, to the nanometre, and the netlist must fit it
+# at no more than the starting utilization.
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set low [expr {($cell_area + $macro_area) / $largest}]
-set high [expr {($cell_area + $macro_area) / $smallest}]
 puts [format "standard cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
-puts [format "starting utilization %.3f%% (%.3f%% to %.3f%% allowed)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
-if {$utilization < $low || $utilization > $high} {
-  failure [format "starting utilization is %.3f%%, outside %.3f%% to %.3f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+puts [format "starting utilization %.3f%% (at most %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+foreach {name value frozen} [list width $core_width $core_width_um height $core_height $core_height_um] {
+  if {abs($value - $frozen) > 0.0005} {
+    failure [format "frozen outline: core %s is %.3f um, not %.3f um" $name $value $frozen]
+  }
+}
+if {$utilization > $core_utilization} {
+  failure [format "starting utilization is %.3f%%, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 
 # ASPECT RATIO

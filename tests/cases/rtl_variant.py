@@ -54,6 +54,14 @@ VARIANTS = {
          "  sinr_sync #(\n    .FIRST_RESET(1'b1)\n  ) u_acknowledge_sync (\n"),
     ],
 
+    # A mutant that the top-level bench now catches, kept to show that its run fails on it.
+    # Bit 1 of the seed base changes the reciprocal of pivots 4201 and 8402 alone.
+    "reciprocal_seed_base": [
+        ("sinr_reciprocal.sv",
+         "    seed_base <= SEED_BASE[mantissa_next[12:7]];\n",
+         "    seed_base <= SEED_BASE[mantissa_next[12:7]] ^ 24'd2;\n"),
+    ],
+
     # Designs that break a condition which the bound checkers hold, each without a
     # port-visible change where that is possible.
     "numerator_large": [
@@ -70,6 +78,12 @@ VARIANTS = {
         ("sinr_sequencer.sv",
          "  assign hbuffer_port = predictor_step[5].port;\n",
          "  assign hbuffer_port = predictor_step[5].valid ? predictor_step[5].port : 4'd14;\n"),
+    ],
+    # The start rule before the shared inverse, which takes any spacing of 288 or more.
+    "sequencer_any_start": [
+        ("sinr_sequencer.sv",
+         "                 (frame_count == 9'(FRAME - 1) || frame_count == 9'(LATE_START - 1));\n",
+         "                 (frame_count >= 9'(FRAME - 1));\n"),
     ],
     "gram_entry_missed": [
         ("sinr_sequencer.sv",

@@ -105,9 +105,10 @@ module back_cluster_tb;
   end
 
   // FRAME SCHEDULE
-  // Pool k starts with a result-slot credit, writes its Gram entries two per
-  // sixteen cycles, loads the active bank at F + 411 and starts the inverse one
-  // cycle later, holding its fields until the next start.
+  // Pool k starts with a result-slot credit, exactly 288 cycles after the previous
+  // pool or at least 298, writes its Gram entries two per sixteen cycles, loads the
+  // active bank at F + 411 and starts the inverse one cycle later, holding its
+  // fields until the next start.
   always @(posedge clk) begin
     logic [1:0]       write;
     logic [1:0][5:0]  entry;
@@ -125,7 +126,8 @@ module back_cluster_tb;
       if (slot_release) begin
         credits++;
       end
-      if (started < pool_total && cycle >= earliest && credits > 0) begin
+      if (started < pool_total && cycle >= earliest && credits > 0 &&
+          (started == 0 || cycle - frame[started - 1] == 288 || cycle - frame[started - 1] >= 298)) begin
         frame[started] = cycle;
         credits--;
         earliest = cycle + 288 + longint'(pools[started + 1][POOL_WIDTH-1 -: 16]);

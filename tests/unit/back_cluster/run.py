@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import sinr_model as model  # noqa: E402
 
 RTL = ["sinr_back", "sinr_gram", "sinr_inverse", "sinr_scale", "sinr_eliminate", "sinr_multiply", "sinr_compress", "sinr_leading_one", "sinr_reciprocal",
-       "sinr_code", "sinr_log_table", "sinr_ranker", "sinr_output", "sinr_clock_gate"]
+       "sinr_code", "sinr_log_table", "sinr_ranker", "sinr_output", "sinr_clock_gate", "sinr_gated_register"]
 START_TO_LAST_BEAT = 346  # inverse start to last beat, plus 288 - INV_INTERVAL
 
 
@@ -160,7 +160,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     failed = False
-    for interval in arguments.interval or [12]:
+    for interval in arguments.interval or [12, 16]:
         build_dir = os.path.join(ROOT, "build", "unit", "back_cluster_%d" % interval)
         os.makedirs(build_dir, exist_ok=True)
         build(interval, build_dir)

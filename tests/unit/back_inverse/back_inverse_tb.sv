@@ -87,15 +87,20 @@ module back_inverse_tb;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (3) @(posedge clk);
+    // Inputs change on the falling edge before the rising edge that samples them,
+    // because the unit captures the gathered entries through a clock gate enabled
+    // by gather_valid itself.
     for (int n = 0; n < count; n++) begin
       gap = int'(vectors[n][WIDTH-1 -: 8]);
+      @(negedge clk);
       {diagonal, off_diagonal, conjugate, real_slot, noise_floor, index, rankable, bank} <=
         vectors[n][WIDTH-9:0];
       gather_valid <= 1'b1;
-      $display("ISSUE %0d %0d", cycle, n % 64);
       @(posedge clk);
+      $display("ISSUE %0d %0d", cycle, n % 64);
+      @(negedge clk);
       gather_valid <= 1'b0;
-      repeat (INV_INTERVAL - 1 + gap) @(posedge clk);
+      repeat (INV_INTERVAL - 2 + gap) @(negedge clk);
     end
     repeat (80) @(posedge clk);
     $display("DONE");

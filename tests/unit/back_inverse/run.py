@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import sinr_model as model  # noqa: E402
 
 RTL = ["sinr_inverse", "sinr_scale", "sinr_eliminate", "sinr_multiply", "sinr_compress", "sinr_leading_one", "sinr_reciprocal", "sinr_code",
-       "sinr_log_table", "sinr_clock_gate"]
+       "sinr_log_table", "sinr_clock_gate", "sinr_gated_register"]
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 CODE_LATENCY = 39
 
@@ -113,7 +113,13 @@ def directed_cases():
     return cases
 
 
-def make_cases(rng, count):
+# Extra cycles between two candidates. At an interval of 16 the unit's lanes are shared
+# on a 16-cycle table, and the sequencer never spaces candidates 17 to 25 cycles apart.
+def gaps_for(interval):
+    return [0] * 12 + list(range(10 if interval == 16 else 1, 25))
+
+
+def make_cases(rng, count, interval):
     styles = ["random", "random", "spread", "saturated", "weak", "deficient"]
     cases = directed_cases()
     while len(cases) < count:
@@ -129,7 +135,7 @@ def make_cases(rng, count):
                 model.evaluate_candidate(gram, ues, noise)
             except AssertionError:
                 continue
-            cases.append((gram, ues, noise, rng.choice([0] * 12 + list(range(1, 25)))))
+            cases.append((gram, ues, noise, rng.choice(gaps_for(interval))))
     return cases[:count]
 
 
@@ -203,9 +209,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     failed = False
-    for interval in arguments.interval or [12]:
+    for interval in arguments.interval or [12, 16]:
         rng = random.Random(arguments.seed * 100 + interval)
-        cases = make_cases(rng, arguments.count)
+        cases = make_cases(rng, arguments.count, interval)
         build_dir = os.path.join(ROOT, "build", "unit", "back_inverse_%d" % interval)
         os.makedirs(build_dir, exist_ok=True)
         build(interval, build_dir)

@@ -16,10 +16,11 @@ RTL = ["sinr_front", "sinr_ingest", "sinr_pool_queue", "sinr_sequencer", "sinr_p
 
 LANE_LATENCY = 6
 FRAME = 288
+LATE_START = 298
 GATE = 12
 READY_DELAY = 4
 LOAD_OFFSET = 405 + LANE_LATENCY
-TESTS = ("stream", "gaps", "stall", "reset")
+TESTS = ("stream", "gaps", "stall", "reset", "late")
 
 
 # POOL STIMULUS
@@ -103,6 +104,17 @@ def build_test(name, rng):
         for _ in range(5):
             pools.append(make_pool(rng, next(tag)))
         return stream_of(pools, rng, gaps=True), {}
+    if name == "late":
+        # Idles before the closing beats delay each pool past its frame by 11 to 25
+        # cycles, so that most starts fall where only a spacing of 298 or more is taken.
+        for _ in range(7):
+            pools.append(make_pool(rng, next(tag)))
+        lines = stream_of(pools, rng)
+        for k, delay in enumerate([11, 13, 15, 17, 19, 25], start=1):
+            closing = (k + 1) * 136 - 1
+            lines[closing][1] = min(delay, 15)
+            lines[closing - 1][1] = delay - min(delay, 15)
+        return lines, {}
     if name == "stall":
         for _ in range(6):
             pools.append(make_pool(rng, next(tag)))
@@ -202,8 +214,8 @@ class Checker:
         self.expect(len(observed_drops) == len(drops),
                     "%d drops, expected %d" % (len(observed_drops), len(drops)))
 
-        # Pool starts: as soon as written, credited and 288 cycles after the previous one.
-        # A reset before the start decision loses a complete pool.
+        # Pool starts: as soon as written and credited, exactly 288 cycles after the previous
+        # one or at least 298. A reset before the start decision loses a complete pool.
         started = []
         remaining = list(starts)
         previous = None
@@ -219,6 +231,8 @@ class Checker:
             decision = earliest
             while 3 - taken + sum(1 for r in releases if boundary < r < decision) <= 0:
                 decision += 1
+            if previous is not None and previous + FRAME - 1 < decision < previous + LATE_START - 1:
+                decision = previous + LATE_START - 1
             if any(last_accept < begin <= decision for begin, _ in resets):
                 continue
             tag = beats[0] & 0xFFF

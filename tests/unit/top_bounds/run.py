@@ -19,8 +19,15 @@ BOUNDS = [os.path.join(HERE, "sinr_bounds.sv"), os.path.join(HERE, "sinr_bridge_
 # Each bound must fail on a design that breaks it: (RTL variant from tests/cases/rtl_variant.py,
 # run, message). The acknowledge window of the bench itself is failed by a core clock far
 # slower than the specified one. No design reaches the bridge bound through the ports, so
-# it is failed by the late acknowledge of the bridge's unit bench.
+# it is failed by the late acknowledge of the bridge's unit bench. The sequencer's old
+# start rule takes the late pools of the pivots run 289 to 297 cycles after a frame,
+# which breaks the frame bound first, so its runs raise Verilator's error limit to
+# reach the issue and select bounds as well.
+LATE_STARTS = "+test=pivots +verilator+error+limit+1000"
 BAD_INPUTS = [
+    ("sequencer_any_start", LATE_STARTS, "BOUND frame: frame starts"),
+    ("sequencer_any_start", LATE_STARTS, "BOUND issue: candidate issued"),
+    ("sequencer_any_start", LATE_STARTS, "BOUND select: lane"),
     ("numerator_large", "+test=numerics", "BOUND numerator: positive numerator"),
     ("pivot_large", "+test=workload", "BOUND pivot: reciprocal unit"),
     ("hbuffer_rest_port", "+test=workload", "read after a load with write low"),
@@ -77,8 +84,8 @@ def passed(code, output):
 
 # GOOD DESIGN
 def good_runs(binary, runs, period, work):
-    totals = {"numerator": 0, "negative": 0, "unit 0": 0, "unit 1": 0, "extra": 0, "reads": 0, "loads": 0,
-              "starts": 0}
+    totals = {"numerator": 0, "negative": 0, "pivots": 0, "extra": 0, "reads": 0, "loads": 0,
+              "starts": 0, "frames": 0, "held": 0, "issues": 0, "held reciprocals": 0}
     failures = []
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
@@ -95,10 +102,9 @@ def good_runs(binary, runs, period, work):
         if match:
             totals["numerator"] += int(match.group(1))
             totals["negative"] += int(match.group(2))
-        match = re.search(r"BOUND pivot: unit 0 (\d+) pivots up to \d+, unit 1 (\d+) pivots", output)
+        match = re.search(r"BOUND pivot: (\d+) pivots up to \d+", output)
         if match:
-            totals["unit 0"] += int(match.group(1))
-            totals["unit 1"] += int(match.group(2))
+            totals["pivots"] += int(match.group(1))
         match = re.search(r"BOUND H buffer: .*?, (\d+) loads with write low, \d+ overwritten, (\d+) reads", output)
         if match:
             totals["extra"] += int(match.group(1))
@@ -109,6 +115,16 @@ def good_runs(binary, runs, period, work):
         match = re.search(r"BOUND bridge: (\d+) requests started", output)
         if match:
             totals["starts"] += int(match.group(1))
+        match = re.search(r"BOUND frame: (\d+) starts, .*?, (\d+) held", output)
+        if match:
+            totals["frames"] += int(match.group(1))
+            totals["held"] += int(match.group(2))
+        match = re.search(r"BOUND issue: (\d+) candidates", output)
+        if match:
+            totals["issues"] += int(match.group(1))
+        match = re.search(r"BOUND select: lane 0 (\d+) and lane 1 (\d+) updates", output)
+        if match:
+            totals["held reciprocals"] += int(match.group(1)) + int(match.group(2))
 
     # a bound that saw nothing proves nothing
     for key, count in totals.items():
@@ -121,29 +137,39 @@ def good_runs(binary, runs, period, work):
 # BAD INPUTS
 def bad_runs(good_binary, period, work):
     failures = []
+    outputs = {}
     for variant, plusargs, message in BAD_INPUTS:
-        if variant == "regs_bridge":
-            binary = build(None, os.path.join(work, variant, "obj"), "regs_bridge_tb", BRIDGE_BENCH)
-        elif variant:
-            rtl_dir = os.path.join(work, variant, "rtl")
-            subprocess.run([sys.executable, os.path.join(ROOT, "tests", "cases", "rtl_variant.py"), variant,
-                            "--rtl", os.path.join(ROOT, "rtl"), "--output", rtl_dir], check=True,
-                           stdout=subprocess.DEVNULL)
-            binary = build(rtl_dir, os.path.join(work, variant, "obj"))
-        else:
-            binary = good_binary
-        if variant != "regs_bridge" and "period_ns" not in plusargs:
-            plusargs = f"{plusargs} +period_ns={period}"
         name = {None: "slow_core_clock", "regs_bridge": "bridge_late_acknowledge"}.get(variant, variant)
-        code, output = simulate(binary, plusargs, os.path.join(work, f"bad_{name}.log"))
+        if (variant, plusargs) in outputs:
+            code, output = outputs[(variant, plusargs)]
+        else:
+            code, output = bad_run(good_binary, period, work, variant, plusargs, name)
+            outputs[(variant, plusargs)] = code, output
         lines = [line for line in output.splitlines() if message in line]
         caught = bool(lines) and not passed(code, output)
-        print(f"bad input {name:20} {plusargs:32} {'failed, as it must' if caught else 'NOT CAUGHT'}")
+        run = plusargs.split()[0] if plusargs else ""
+        print(f"bad input {name:24} {run:16} {'failed, as it must' if caught else 'NOT CAUGHT'}")
         if lines:
             print(f"  {lines[0].strip()}")
         if not caught:
             failures.append(name)
     return failures
+
+
+def bad_run(good_binary, period, work, variant, plusargs, name):
+    if variant == "regs_bridge":
+        binary = build(None, os.path.join(work, variant, "obj"), "regs_bridge_tb", BRIDGE_BENCH)
+    elif variant:
+        rtl_dir = os.path.join(work, variant, "rtl")
+        subprocess.run([sys.executable, os.path.join(ROOT, "tests", "cases", "rtl_variant.py"), variant,
+                        "--rtl", os.path.join(ROOT, "rtl"), "--output", rtl_dir], check=True,
+                       stdout=subprocess.DEVNULL)
+        binary = build(rtl_dir, os.path.join(work, variant, "obj"))
+    else:
+        binary = good_binary
+    if variant != "regs_bridge" and "period_ns" not in plusargs:
+        plusargs = f"{plusargs} +period_ns={period}"
+    return simulate(binary, plusargs, os.path.join(work, f"bad_{name}.log"))
 
 
 def main():

@@ -34,29 +34,26 @@ endmodule
 
 // RECIPROCAL PIVOTS
 // Every pivot is a scaled diagonal or a Schur complement of one, so none exceeds 8192.
-// Unit 0 serves level 1, unit 1 levels 2 and 3.
+// At an interval of 16 one reciprocal unit serves every level.
 module sinr_pivot_bound (
-  input logic             clk,
-  input logic             rst,
-  input logic [2:0][13:0] pivot
+  input logic        clk,
+  input logic        rst,
+  input logic [13:0] pivot
 );
 
-  int     largest [3] = '{0, 0, 0};
-  longint used [3] = '{0, 0, 0};
+  int     largest = 0;
+  longint used = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
-      for (int unit = 0; unit < 3; unit++) begin
-        if (pivot[unit] != 0) used[unit]++;
-        if (int'(pivot[unit]) > largest[unit]) largest[unit] = int'(pivot[unit]);
-        assert (pivot[unit] <= 14'd8192)
-          else $error("BOUND pivot: reciprocal unit %0d takes pivot %0d, above 8192", unit, pivot[unit]);
-      end
+      if (pivot != 0) used++;
+      if (int'(pivot) > largest) largest = int'(pivot);
+      assert (pivot <= 14'd8192)
+        else $error("BOUND pivot: reciprocal unit takes pivot %0d, above 8192", pivot);
     end
   end
 
-  final $display("BOUND pivot: unit 0 %0d pivots up to %0d, unit 1 %0d pivots up to %0d", used[0], largest[0],
-                 used[1], largest[1]);
+  final $display("BOUND pivot: %0d pivots up to %0d", used, largest);
 
 endmodule
 
@@ -156,6 +153,140 @@ module sinr_gram_bound (
 
 endmodule
 
+// FRAME STARTS
+// After the first frame since reset, a frame starts exactly 288 cycles after the
+// previous one or at least 298 after it. A pool that is written and credited 289 to
+// 297 cycles after the previous start is held, and those pools are counted.
+module sinr_frame_bound (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic pool_waiting
+);
+
+  int     since = -1;  // cycles since the previous start, -1 before the first
+  bit     counted = 0;
+  longint starts = 0;
+  longint exact = 0;
+  longint late = 0;
+  longint held = 0;
+  int     held_first = 0;  // offsets at which held pools were ready
+  int     held_last = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      since = -1;
+      counted = 0;
+    end else begin
+      if (since >= 0) since++;
+      if (since > 288 && since < 298 && pool_waiting && !counted) begin
+        if (held == 0 || since < held_first) held_first = since;
+        if (since > held_last) held_last = since;
+        held++;
+        counted = 1;
+      end
+      if (start) begin
+        starts++;
+        if (since == 288) exact++;
+        if (since >= 298) late++;
+        assert (since < 0 || since == 288 || since >= 298)
+          else $error("BOUND frame: frame starts %0d cycles after the previous one", since);
+        since = 0;
+        counted = 0;
+      end
+    end
+  end
+
+  final $display("BOUND frame: %0d starts, %0d 288 cycles apart, %0d 298 or more apart, %0d held, ready %0d to %0d",
+                 starts, exact, late, held, held_first, held_last);
+
+endmodule
+
+// CANDIDATE ISSUE
+// The shared inverse takes a candidate exactly 16 cycles after the previous one or
+// at least 26 after it, since one candidate holds a lane for up to 26 cycles.
+module sinr_issue_bound #(
+  parameter int LEVEL = 1
+) (
+  input logic clk,
+  input logic rst,
+  input logic start
+);
+
+  int     since = -1;
+  longint issues = 0;
+  longint exact = 0;
+  longint late = 0;
+
+  always @(posedge clk) begin
+    if (LEVEL == 0) begin
+      if (rst) begin
+        since = -1;
+      end else begin
+        if (since >= 0) since++;
+        if (start) begin
+          issues++;
+          if (since == 16) exact++;
+          if (since >= 26) late++;
+          assert (since < 0 || since == 16 || since >= 26)
+            else $error("BOUND issue: candidate issued %0d cycles after the previous one", since);
+          since = 0;
+        end
+      end
+    end
+  end
+
+  final if (LEVEL == 0) $display("BOUND issue: %0d candidates, %0d 16 cycles apart, %0d 26 or more apart", issues,
+                                 exact, late);
+
+endmodule
+
+// LANE SELECT
+// No two updates of a lane are selected in one cycle. The reciprocal select ORs the
+// terms of every update in the table, so a fault in the term of an update on a held
+// reciprocal shows only when another update of its lane is selected with it.
+module sinr_select_bound #(
+  parameter int                          LEVEL = 1,
+  parameter int                          OPERATIONS = 1,
+  parameter int                          PIVOTS = 1,
+  parameter int                          STAGES = 1,
+  parameter type                         operation_t = logic,
+  parameter operation_t [OPERATIONS-1:0] OPERATION = '0,
+  parameter logic [PIVOTS-1:0][5:0]      PIVOT_SLOT = '0
+) (
+  input logic              clk,
+  input logic              rst,
+  input logic [STAGES-1:0] at
+);
+
+  longint held [2] = '{0, 0};  // updates selected on a held reciprocal
+
+  always @(posedge clk) begin
+    if (LEVEL == 0 && !rst) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int selected;
+        int on_held;
+        selected = 0;
+        on_held = 0;
+        for (int n = 0; n < OPERATIONS; n++) begin
+          if (int'(OPERATION[n].lane) == lane && at[5 + int'(OPERATION[n].slot)]) begin
+            selected++;
+            if (OPERATION[n].slot != PIVOT_SLOT[OPERATION[n].pivot][4:0]) on_held++;
+          end
+        end
+        held[lane] += on_held;
+        assert (selected <= 1)
+          else $error("BOUND select: lane %0d selects %0d updates in one cycle, %0d on a held reciprocal", lane,
+                      selected, on_held);
+      end
+    end
+  end
+
+  final if (LEVEL == 0) $display("BOUND select: lane 0 %0d and lane 1 %0d updates on a held reciprocal", held[0],
+                                 held[1]);
+
+endmodule
+
 // BINDINGS
 bind sinr_code sinr_numerator_bound u_numerator_bound (
   .clk      (clk),
@@ -167,7 +298,7 @@ bind sinr_code sinr_numerator_bound u_numerator_bound (
 bind sinr_inverse sinr_pivot_bound u_pivot_bound (
   .clk  (clk),
   .rst  (rst),
-  .pivot(pivot)
+  .pivot(g_shared.pivot)
 );
 
 bind sinr_front sinr_hbuffer_bound u_hbuffer_bound (
@@ -189,4 +320,33 @@ bind sinr_back sinr_gram_bound u_gram_bound (
   .gram_we   (gram_we),
   .gram_entry(gram_entry),
   .gram_load (gram_load)
+);
+
+bind sinr_sequencer sinr_frame_bound u_frame_bound (
+  .clk         (clk),
+  .rst         (rst),
+  .start       (start),
+  .pool_waiting(pool_ready && (credits != 2'd0))
+);
+
+bind sinr_eliminate sinr_issue_bound #(
+  .LEVEL(LEVEL)
+) u_issue_bound (
+  .clk  (clk),
+  .rst  (rst),
+  .start(start)
+);
+
+bind sinr_eliminate sinr_select_bound #(
+  .LEVEL      (LEVEL),
+  .OPERATIONS (OPERATIONS),
+  .PIVOTS     (PIVOTS),
+  .STAGES     (LAST_STAGE + 1),
+  .operation_t(operation_t),
+  .OPERATION  (OPERATION),
+  .PIVOT_SLOT (PIVOT_SLOT)
+) u_select_bound (
+  .clk(clk),
+  .rst(rst),
+  .at (at)
 );

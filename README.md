@@ -59,20 +59,22 @@ Open:
   bench. Each is caught by a unit bench, and the claim that the ports cannot see it is
   held by a check on every bench run (below).
 
-Surviving mutants (draw of the default seed). `signoff` counts the top-level bench
-alone, and none of these six shows at the block's ports, so they stay survivors there
-(26 of 30 and 18 of 20 caught). Each one, written back into a copy of the RTL by
-`tests/cases/rtl_variant.py`, fails a unit bench (`tests/unit/survivors/run.py`). The
-condition that keeps it from the ports is held on all nine bench runs, by a checker bound
-into the RTL (`tests/unit/top_bounds/run.py`) or by the bench itself, and each such check
-also runs on a design or clock that breaks its condition and must fail there.
+Surviving mutants (draw of the default seed on the RTL with the shared inverse). `signoff`
+counts the top-level bench alone, and none of these six shows at the block's ports, so they
+stay survivors there (26 of 30 and 18 of 20 caught). Five of them, written back into a
+copy of the RTL by `tests/cases/rtl_variant.py`, fail a unit bench
+(`tests/unit/survivors/run.py`). The condition that keeps each from the ports is held on
+all ten bench runs, by a checker bound into the RTL (`tests/unit/top_bounds/run.py`) or by
+the bench itself, and each such check also runs on a design or clock that breaks its
+condition and must fail there. The reciprocal seed mutant of this draw (21), which changes
+the reciprocals of pivots 4201 and 8402, is caught by the bench run `pivots`.
 
 | Mutant (draw number) | Why the ports do not show it | Unit bench that fails | Held on every bench run |
 |---|---|---|---|
-| Code unit's leading one at bits 32 and 33 (22) | Only negative numerators reach bits 32 and 33, and their code is forced to 0. | `back_code`, numerators up to 2^33 against the model | A positive numerator stays below 2^32 (the largest reaches bit 29). |
-| Correction product of the level 2 and 3 reciprocal (9) | It changes the reciprocal of the pivots 9831, 11049, 14351, 14577 and 16383 only. | `back_reciprocal`, every 14-bit pivot | No pivot into either reciprocal unit exceeds 8192. |
-| Write enable of H buffer copy 1, UE pair 0, port 14 stuck at 1 (99) | Its extra loads fall in the three cycles before its real write. | `front_hbuffer`, every address presented with write low | The entry is never read between an extra load and its real write. |
-| Reset value of the write enable of correlator lane 0 (100) | In reset it writes the lane's last entry into the shadow bank, which is written whole again before the next load. | `front_correlator`, no write in any cycle of a reset | Every load of the active bank follows writes of all 36 entries since the last load or core reset. |
+| Select of a held reciprocal on elimination lane 1, bit 0 of the running select stuck at 0 (1) | It matters only when two updates of lane 1 are selected in one cycle, and the slot table and the start rule never select two. Not proved equivalent, and no bench catches it. | none | At most one update per lane and cycle, candidates 16 or at least 26 cycles apart, frames 288 or at least 298 apart; all three fail on a sequencer with the old start rule. |
+| Code unit's leading one at bits 32 and 33 (22) | Only negative numerators reach bits 32 and 33, and their code is forced to 0. | `back_code`, numerators up to 2^33 against the model | A positive numerator stays below 2^32. |
+| Write enable of H buffer copy 1, UE pair 0, port 14 stuck at 1 (97) | Its extra loads fall in the three cycles before its real write. | `front_hbuffer`, every address presented with write low | The entry is never read between an extra load and its real write. |
+| Reset value of the write enable of correlator lane 0 (98) | In reset it writes the lane's last entry into the shadow bank, which is written whole again before the next load. | `front_correlator`, no write in any cycle of a reset | Every load of the active bank follows writes of all 36 entries since the last load or core reset. |
 | Acknowledge guard of the bridge (3) | No acknowledge is in the synchronizer when a request starts, so reg_ack only comes one reg_clk later (20 ns instead of 16 ns). | `regs_bridge`, reg_ack by the cycle and a late acknowledge at the start of a request | No acknowledge in the synchronizer's first stage when a request starts, and reg_ack within 39.5 ns (bench). |
 | Reset value of the acknowledge synchronizer's first stage (23) | It holds off by one cycle only a request first sampled in the second reg_clk cycle after the bridge's reset. | `regs_bridge`, a request in each of the first four cycles after the reset | reg_ack within 39.5 ns (bench). |
 
