@@ -24,11 +24,15 @@ file delete $summary
 report_slack $summary "routed, extracted"
 report_paths $report_dir/eco_paths_before.txt
 
-set setup_misses [sta::endpoint_violation_count max]
-set hold_misses [sta::endpoint_violation_count min]
+# The stage repairs every endpoint below its margins, not only the failing ones, because
+# sign-off read r20's worst hold at FF 0.6 ps below this session (-0.2 against +0.4 ps).
+set setup_margin_ps 2
+set hold_margin_ps 3
+set setup_misses [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps}]
+set hold_misses [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin_ps}]
 if {!$setup_misses && !$hold_misses} {
   set report [open $summary a]
-  puts $report "no violation, no change"
+  puts $report "nothing below the margins, no change"
   close $report
   # The route's own checkpoint is passed on. The copy keeps the route's date, which would
   # make the stage look older than its inputs, so it is dated now.
@@ -51,9 +55,9 @@ foreach category [$block getMarkerCategories] {
 global_route -start_incremental
 repair_design
 if {$setup_misses} {
-  repair_timing -setup -setup_margin 2 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin $hold_margin_ps
 
 # New cells and cells of another size are legalized with every other cell locked. A swap
 # between LVT and SLVT keeps the footprint and stays in place.
