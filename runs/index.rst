@@ -210,6 +210,17 @@ routing on.
      - 0 router markers; deck, LVS and routing clean
      - 12 cells added to r17's
      - not measured
+   * - r20
+     - leaves by load and drivers sized to them, scan chains cut from the clock tree
+       (r18's placement)
+     - GDS, whole sign-off (FAIL on one port hold path, -0.19 ps)
+     - +16.4 (signoff)
+     - 0
+     - -0.19 (FF, signoff)
+     - 0
+     - 0 router markers; deck, LVS and routing clean
+     - 92,307 placed cells
+     - 15,087 (signoff)
 
 Each run has a record here under its number: stock adder mapping and the carry chains
 that missed (r01), the interval set from the counts with prefix adders (r02), and the
@@ -224,7 +235,8 @@ confined to the scan-enable tree with the first run of the ECO stage's reroute (
 the release run from a clean checkout (r13), the trials of the designed clock tree
 (r14), its first full stages (r15), its first run to sign-off (r16), and the fanout limit on
 the gate enables that passed sign-off in the work area (r17), release 1.1 from a clean
-checkout (r18), and the ECO stage's patch route with its cause (r19).
+checkout (r18), the ECO stage's patch route with its cause (r19), and the clock leaves sized by load with
+the scan chains cut from the clock tree (r20).
 
 ``place.png`` is the placed block of r09 (cells grey, SRAMs outlined at the west edge) and
 ``final.png`` the routed block of r17 without its supply grid. r18 rebuilt that database

@@ -61,6 +61,7 @@ if {$utilization > $core_utilization} {
 
 # ASPECT RATIO
 # Core and die, each within one row of height (scaled to width) of 3:2.
+set ratio [expr {double($aspect_width) / $aspect_height}]
 set slack [expr {$ratio * $row_height}]
 foreach {name width height} [list core $core_width $core_height die $die_width $die_height] {
   puts [format "%s %.3f x %.3f um, %.4f wide for each unit of height" $name $width $height [expr {$width / $height}]]
