@@ -22,7 +22,8 @@ Outline and layers
      - 226.80 x 151.20 um, 6.48 um in from the east and west edges and 4.32 um from
        the north and south edges
    * - Starting utilization
-     - 45.9% (standard cells after scan replacement and the SRAMs, over the core)
+     - 45.9% (standard cells after scan replacement and the SRAMs, over the core); main
+       after release 1.1 keeps the outline at 41.8% (run r21)
    * - Signal and clock routing
      - M2 to M7 inside the block, with M1 for the cells' pins and rails
    * - Supply pins

@@ -478,7 +478,7 @@ The outline is a 3:2 rectangle (width to height) at 46% starting utilization, co
 the standard cells after scan replacement and the four SRAMs over the core. The
 utilization is low because the gather's wiring dominates the center.
 
-The RTL is frozen, and with it the outline that the flow fixes:
+The outline was fixed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -496,10 +496,13 @@ The RTL is frozen, and with it the outline that the flow fixes:
      - 151.20
      - 3:2
 
-The core holds 14,324 um2 of standard cells and 1,405 um2 of SRAMs, a starting
-utilization of 45.9%. The core is 4.32 um (16 rows) in from the north and south edges
-and 6.48 um (120 sites) from the east and west edges, so that the die is 3:2 as well. A
-later change to the RTL is made as an ECO on the frozen layout.
+At RTL freeze the core held 14,324 um2 of standard cells and 1,405 um2 of SRAMs, a
+starting utilization of 45.9%. The core is 4.32 um (16 rows) in from the north and south
+edges and 6.48 um (120 sites) from the east and west edges, so that the die is 3:2 as
+well. The flow now takes these sizes as given rather than from the netlist, so a later
+netlist keeps the outline and lowers the utilization. The shared inverse (Sizing) brought
+the standard cells to 12,924 um2 and the starting utilization to 41.8% (r21), and the
+flow stops at the floorplan if a netlist would fill the core past 46%.
 
 - West third: the SRAMs in two columns of two. Column A is flush with the core's west
   edge and column B stands about 16 um east of it. Both are mirrored so that their pins

@@ -18,22 +18,26 @@ record of each run that decided something.
 
 ## Status
 
-The block is signed off, as release 1.1 (below). Run r18 rebuilt commit 0035034 from a
-clean checkout with `make signoff SIGNOFF_FLAGS=--record`: every stage from synthesis to
-GDS, the whole `signoff run`, which ended SIGNOFF PASS (29 checks passed and the rest had
-nothing to judge), and the own checks, which passed. `signoff run --release` then passed
-on the same build. The clock tree is designed from the floorplan (see the plan's Clock
-tree section); it closed the clock-pin slew at TT, open since r09, at 34.6 ps against
-60 ps. Release 1.0 (r13) is described below.
+Release 1.1 (commit a6a42db, run r18, below) is the signed-off release. Main has since
+changed for area and power: the inverse unit shares two elimination lanes and one
+reciprocal unit across its 16-cycle interval, frames start 288 or at least 298 cycles
+apart, clock leaves are limited by load with each gate and leaf buffer sized to its leaf,
+the scan chains are cut from the clock tree, and the flow holds the frozen outline. Run r21
+(commit b2dd05b, work area) reached 82,059 placed cells, 47.9 mW with 7.9 mW of clock,
+setup +18.7 ps, insertion 313.0 ps and skew 53.2 ps, and ended SIGNOFF FAIL on one hold
+path at FF (-1.1 ps, a scan input port) because the ECO stage's patch route stopped
+(DRT-1231), and on the record check, which compares with release 1.1's figures. Both are in
+`signoff/pending`. Main is therefore not signed off, and release 1.2 has not been run.
 
 Closed:
 - Specification, interface, integration notes and review table, with the reference model
   and its tests.
 - Full RTL at `INV_INTERVAL = 16`, chosen from the synthesized counts of every interval
-  (see the plan's Sizing section). The RTL is frozen, with the outline that the flow fixes:
-  die 239.76 x 159.84 um and core 226.80 x 151.20 um, both 3:2, at 45.9% starting
-  utilization.
-- The top-level bench with nine runs, bit-exact against the model; `signoff` passes
+  (see the plan's Sizing section). The outline was fixed at RTL freeze, die 239.76 x
+  159.84 um and core 226.80 x 151.20 um, both 3:2, at 45.9% starting utilization; the
+  flow now keeps it, and the shared inverse lowered the starting utilization to 41.8% (r21).
+- The top-level bench with ten runs (the nine of release 1.1 and `pivots`), bit-exact
+  against the model; `signoff` passes
   design, bench, coverage (99.7% of lines) and mutants (26 of 30 and 18 of 20 caught) in
   CI, and every surviving mutant fails a unit bench (below).
 - The flow from RTL to GDS, one script a stage with a checkpoint and content-hash stamps.
@@ -53,11 +57,16 @@ Closed:
 - The project's own checks, each also run on a bad input that it must fail (below).
 
 Open:
-- The size: 96,664 placed cells in r18, against the architecture's estimate of about
-  52,000 (see the plan's Sizing section).
-- Six mutants of the last draw survive in `signoff`, which counts only the top-level
-  bench. Each is caught by a unit bench, and the claim that the ports cannot see it is
-  held by a check on every bench run (below).
+- Hold at FF on one scan input port path in r21 (-1.1 ps). Chains cut from the clock tree
+  can start on a flop in the Gram register file, late on the tree, and the ECO stage's patch
+  route that would add the buffer stopped on DRT-1231 (no access point on a neighbouring
+  flop's SE pin). The cause of the router error is not found.
+- The cell aim of at most 80,000: r21 has 82,059, after the first attempt (the three
+  changes of the plan's Sizing section). The power aims are met in r21 (47.9 mW, 7.9 mW of
+  clock, against 50 and 10 mW).
+- Release 1.2: no clean-checkout `make signoff` or `signoff run --release` of main yet.
+- Mutant 1 of the new draw (select of a held reciprocal on lane 1) survives and no bench
+  catches it; it is argued, not proved, equivalent under the start rule (below).
 
 Surviving mutants (draw of the default seed on the RTL with the shared inverse). `signoff`
 counts the top-level bench alone, and none of these six shows at the block's ports, so they
@@ -114,31 +123,32 @@ The views are then under build/flow/views/, and the integration notes describe t
 
 ## Targets
 
-Every figure is from run r18, release 1.1: `make signoff SIGNOFF_FLAGS=--record` on a
+The r21 column is main's work-area run of commit b2dd05b (not a release, not signed off);
+every other figure is from run r18, release 1.1: `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of commit 0035034, which built the design from the RTL to GDS and the
 views, ran the whole `signoff run` and then the own checks on the final layout. Bench figures come from
 `signoff` on the frozen RTL. The r13 column is release 1.0.
 
-| Target | Limit | r18 (release 1.1) | r13 (release 1.0) | Status |
-|---|---|---|---|---|
-| Setup at SS, 941 ps | WNS >= 0 | +18.3 ps | +11.3 ps | met |
-| Hold at SS, TT and FF, both modes | >= 0 | SS +15.4, TT +10.9, FF +2.1 ps | SS +30.1, TT +14.0, FF +2.8 ps | met |
-| Clock insertion from the corner pin | <= 350 ps | 318.4 ps | 347.5 ps | met |
-| Clock skew | <= 80 ps | 68.1 ps | 70.6 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 34.6 ps | 95.7 ps, 55 pins | met |
-| Slew and capacitance on data pins | Liberty and SDC limits | no pin over (worst 258.7 ps against 320) | no pin over | met |
-| SLVT share of cells | <= 35% | 3.93% of 96,664 placed cells | 3.06% of 99,317 | met |
-| Static IR drop, VDD and VSS | <= 3% | VDD 1.17%, VSS 1.00% | VDD 1.17%, VSS 1.00% | met |
-| No timing exception on the Gram register file and gather | none | none in either mode | none | met |
-| Router markers, main route and ECO route | 0 | 0, no ECO route needed | 0 and 0 | met |
-| Routing, DRC and LVS at sign-off | no error | routing, DRC and LVS clean | clean | met |
-| Pool interval | <= 288 cycles | 288 | 288 | met |
-| Pool latency | <= 768 cycles | 756 | 756 | met |
-| Outline | 3:2, die 38,323.0 to 38,323.5 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 226.80 x 151.20 um | same | met |
-| Starting utilization | 46% | 45.9% | 45.9% | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | same | met |
-| Power | (recorded) | 55.3 mW on the bench workload at TT, 13.2 mW of it in the clock and 28.0 mW in the SRAMs (estimate, typical-only model) | 51.3 mW, 9.1 mW clock | recorded |
-| Placed cells | about 52,000 (estimate) | 96,664 | 99,317 | above the estimate |
+| Target | Limit | r21 (main, work area) | r18 (release 1.1) | r13 (release 1.0) | Status (r18) |
+|---|---|---|---|---|---|
+| Setup at SS, 941 ps | WNS >= 0 | +18.7 ps | +18.3 ps | +11.3 ps | met |
+| Hold at SS, TT and FF, both modes | >= 0 | SS +7.9, TT +4.3, FF -1.1 ps (one port path) | SS +15.4, TT +10.9, FF +2.1 ps | SS +30.1, TT +14.0, FF +2.8 ps | met |
+| Clock insertion from the corner pin | <= 350 ps | 313.0 ps | 318.4 ps | 347.5 ps | met |
+| Clock skew | <= 80 ps | 53.2 ps | 68.1 ps | 70.6 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 46.7 ps | 34.6 ps | 95.7 ps, 55 pins | met |
+| Slew and capacitance on data pins | Liberty and SDC limits | no pin over | no pin over (worst 258.7 ps against 320) | no pin over | met |
+| SLVT share of cells | <= 35% | not run (own check on the final layout not run) | 3.93% of 96,664 placed cells | 3.06% of 99,317 | met |
+| Static IR drop, VDD and VSS | <= 3% | worst 1.17% | VDD 1.17%, VSS 1.00% | VDD 1.17%, VSS 1.00% | met |
+| No timing exception on the Gram register file and gather | none | none (sign-off exceptions check) | none in either mode | none | met |
+| Router markers, main route and ECO route | 0 | 0; ECO route stopped (DRT-1231) | 0, no ECO route needed | 0 and 0 | met |
+| Routing, DRC and LVS at sign-off | no error | clean | routing, DRC and LVS clean | clean | met |
+| Pool interval | <= 288 cycles | 288 | 288 | 288 | met |
+| Pool latency | <= 768 cycles | 756 | 756 | 756 | met |
+| Outline | 3:2, die 38,323.0 to 38,323.5 um2 | same | die 239.76 x 159.84 um (38,323.2 um2), core 226.80 x 151.20 um | same | met |
+| Starting utilization | 46% | 41.8% (at most 46%) | 45.9% | 45.9% | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 99.7% of lines, 99.6% of branches | same | met |
+| Power | (recorded) | 47.9 mW, 7.9 mW clock, 28.0 mW SRAMs | 55.3 mW on the bench workload at TT, 13.2 mW of it in the clock and 28.0 mW in the SRAMs (estimate, typical-only model) | 51.3 mW, 9.1 mW clock | recorded |
+| Placed cells | about 52,000 (estimate) | 82,059 (aim 80,000) | 96,664 | 99,317 | above the estimate |
 
 ## Equivalence
 
