@@ -24,21 +24,31 @@ file delete $summary
 report_slack $summary "routed, extracted"
 report_paths $report_dir/eco_paths_before.txt
 
-# The stage repairs every endpoint below its margins, not only the failing ones, because
+# The stage looks at every endpoint below its margins, not only the failing ones, because
 # sign-off read r20's worst hold at FF 0.6 ps below this session (-0.2 against +0.4 ps).
+# A patch route on this block stopped on DRT-1231 in r21 and, restarted, left 173
+# double-spacing markers of the clock trunk against the rails in r22 that sixteen passes
+# did not clear. The stage therefore keeps the route's wires whenever it can: setup is
+# repaired by threshold swaps first, which keep every footprint and pin, and hold buffers
+# are inserted only for a hold below the floor, or when a patch route runs anyway. The
+# floor covers r20's 0.6 ps gap to sign-off in function mode. The flow's shift view read
+# the scan port paths 1.8 to 6.4 ps below sign-off (r16, r21), so its floor is zero.
 set setup_margin_ps 2
 set hold_margin_ps 3
+set hold_floor_ps 1
+set shift_hold_floor_ps 0
 set setup_misses [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps}]
 set hold_misses [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin_ps}]
 
 # Scan input ports are held against the mean clock arrival in shift mode too, and in r21 one
 # of them met hold here in function mode but missed it at FF in shift mode at sign-off
-# (-1.1 ps on scan_in[2]). Shift mode is therefore read and repaired first. The flow's shift
-# view read that path 1.8 ps below sign-off.
+# (-1.1 ps on scan_in[2]). Shift mode is therefore read and repaired as well. The flow's
+# shift view read that path 1.8 ps below sign-off.
 read_shift_constraints
 report_slack $summary "routed, extracted, shift mode"
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/eco_shift_paths_before.txt
-set shift_hold_misses [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin_ps}]
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set shift_hold_misses [expr {$shift_hold < $hold_margin_ps}]
 if {!$setup_misses && !$hold_misses && !$shift_hold_misses} {
   set report [open $summary a]
   puts $report "nothing below the margins, no change"
@@ -60,6 +70,28 @@ foreach category [$block getMarkerCategories] {
   incr inherited_markers [$category getMarkerCount]
 }
 
+# Cells that are new or of another size since the route. A swap between LVT and SLVT keeps
+# the footprint and every pin, so it is counted apart and needs no routing.
+proc changed_cells {} {
+  global block before
+  set changed {}
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[dict get $before $name] ne $master} {
+      if {[regsub {_ASAP7_75t_S?L$} [dict get $before $name] {}] eq [regsub {_ASAP7_75t_S?L$} $master {}]} {
+        lappend swapped $inst
+      } else {
+        lappend changed $inst
+      }
+    }
+  }
+  return [list $changed $swapped]
+}
+
 # REPAIR ON EXTRACTED PARASITICS
 # Function mode is read again, with the case values taken off the scan flops' SE pins,
 # and repaired first. Hold in shift mode follows. Run the other way round in r22,
@@ -75,119 +107,121 @@ read_clocked_constraints
 global_route -start_incremental
 repair_design
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  # Threshold swaps alone first. Without -skip_last_gasp the resizer also sized an
+  # inverter up in r22, which moves its pins.
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -sequence vt_swap -skip_last_gasp
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  }
 }
-repair_timing -hold -hold_margin $hold_margin_ps
-if {$shift_hold_misses} {
+set patch_route [expr {[llength [lindex [changed_cells] 0]] > 0}]
+if {$patch_route || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps
+}
+set patch_route [expr {[llength [lindex [changed_cells] 0]] > 0}]
+if {$shift_hold_misses && ($patch_route || $shift_hold < $shift_hold_floor_ps)} {
   read_shift_constraints
   repair_timing -hold -hold_margin $hold_margin_ps
   unset_case_analysis $scan_enables
   read_clocked_constraints
 }
-
-# New cells and cells of another size are legalized with every other cell locked. A swap
-# between LVT and SLVT keeps the footprint and stays in place.
-set changed {}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  set old_master [dict get $before $name]
-  if {$old_master eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } elseif {[regsub {_ASAP7_75t_S?L$} $old_master {}] eq [regsub {_ASAP7_75t_S?L$} $master {}]} {
-    incr swapped
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# PATCH ROUTE
-# The route's wires are kept, and only the nets of new and resized cells are routed again,
-# on the guides that incremental global routing has updated for them. Repair has already
-# taken the wires off the nets that it split. A threshold swap keeps the footprint and its
-# pins, so its nets keep their wires. On r17's route with a hold margin of 6 ps (r19), 12
-# new cells were routed to 0 markers in five passes and 18 minutes, where routing the whole
-# block again took 57 minutes in r12.
-global_route -end_incremental
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set taken_off 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken_off
-  }
-}
+lassign [changed_cells] changed swapped_cells
+set swapped [llength $swapped_cells]
 set report [open $summary a]
 puts $report "[llength $changed] cells new or resized, $swapped threshold swaps"
-puts $report "patch route: [dict size $touched] nets of changed cells, $taken_off wires taken off"
 close $report
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_thread_count 12
-set drc_report $report_dir/eco_drc.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the ECO did
-# not touch, beside a new one (r21). The nets of that cell then lose their wires too, and
-# the route is run again.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set code [catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$code} break
-  incr attempt
-  if {$attempt > 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
-    fail "ECO routing stopped: $message"
+if {[llength $changed] == 0} {
+  # Threshold swaps only: every wire of the route stays as it is, and no routing runs.
+  global_route -end_incremental
+  set report [open $summary a]
+  puts $report "no patch route: the route's wires are kept"
+  close $report
+} else {
+  # New cells and cells of another size are legalized with every other cell locked.
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  if {$inst eq "NULL"} {
-    fail "ECO routing stopped on $name, which is not in the block"
+
+  # PATCH ROUTE
+  # The route's wires are kept, and only the nets of new and resized cells are routed again,
+  # on the guides that incremental global routing has updated for them. Repair has already
+  # taken the wires off the nets that it split. A threshold swap keeps the footprint and its
+  # pins, so its nets keep their wires. On r17's route with a hold margin of 6 ps (r19), 12
+  # new cells were routed to 0 markers in five passes and 18 minutes, where routing the whole
+  # block again took 57 minutes in r12.
+  global_route -end_incremental
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  set freed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+  set taken_off 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken_off
     }
   }
   set report [open $summary a]
-  puts $report "patch route stopped on $message at $name, $freed more wires taken off"
+  puts $report "patch route: [dict size $touched] nets of changed cells, $taken_off wires taken off"
   close $report
-}
-set markers [detailed_route_num_drvs]
-set report [open $summary a]
-puts $report "router markers $markers, $inherited_markers left by the main route"
-close $report
-if {$markers > $inherited_markers} {
-  fail "the ECO route left $markers markers, more than the $inherited_markers of the main route"
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  set_thread_count 12
+  set drc_report $report_dir/eco_drc.rpt
+
+  # The router can stop on a pin without an access point (DRT-1231) on a cell that the ECO did
+  # not touch, beside a new one (r21). The nets of that cell then lose their wires too, and
+  # the route is run again.
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set code [catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$code} break
+    incr attempt
+    if {$attempt > 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      fail "ECO routing stopped: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      fail "ECO routing stopped on $name, which is not in the block"
+    }
+    set freed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    set report [open $summary a]
+    puts $report "patch route stopped on $message at $name, $freed more wires taken off"
+    close $report
+  }
+  set markers [detailed_route_num_drvs]
+  set report [open $summary a]
+  puts $report "router markers $markers, $inherited_markers left by the main route"
+  close $report
+  if {$markers > $inherited_markers} {
+    fail "the ECO route left $markers markers, more than the $inherited_markers of the main route"
+  }
 }
 
 # The checkpoint is written before extraction, which drops the router's patches.
