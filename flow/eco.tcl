@@ -70,6 +70,65 @@ foreach category [$block getMarkerCategories] {
   incr inherited_markers [$category getMarkerCount]
 }
 
+# WIRES KEPT THROUGH THE REPAIR
+# odb's swapMaster takes the wires off every net of the cell that it swaps, even between
+# LVT and SLVT, whose footprints and pins are the same: the first swap-only form of this
+# stage left 60 nets open at sign-off (r22). Every signal wire is therefore detached from
+# its net for the repair, with the net's terminals noted, and attached again after it to
+# each net whose terminals are unchanged and that no new or resized cell touches. The
+# other wires are destroyed, and the patch route routes those nets.
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [$iterm getId]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms b[$bterm getId]
+  }
+  return [lsort $terms]
+}
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  dict set kept_wires [$net getName] [list $wire "[$wire length] [$wire count]" [net_terms $net]]
+  $wire detach
+}
+
+proc attach_kept_wires {changed} {
+  global block kept_wires summary
+  set changed_nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set changed_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set attached 0
+  set dropped 0
+  dict for {name kept} $kept_wires {
+    lassign $kept wire size terms
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $changed_nets $name] && [$net getWire] eq "NULL"
+        && [net_terms $net] eq $terms} {
+      $wire attach $net
+      # Length and opcode count of the wire, against those noted before the repair.
+      set back "[[$net getWire] length] [[$net getWire] count]"
+      if {$back ne $size} {
+        fail "net $name came back with a wire of length and count $back instead of $size"
+      }
+      incr attached
+    } else {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  set report [open $summary a]
+  puts $report "wires attached again $attached, taken off $dropped"
+  close $report
+}
+
 # Cells that are new or of another size since the route. A swap between LVT and SLVT keeps
 # the footprint and every pin, so it is counted apart and needs no routing.
 proc changed_cells {} {
@@ -132,8 +191,9 @@ puts $report "[llength $changed] cells new or resized, $swapped threshold swaps"
 close $report
 
 if {[llength $changed] == 0} {
-  # Threshold swaps only: every wire of the route stays as it is, and no routing runs.
+  # Threshold swaps only: every wire of the route is attached again, and no routing runs.
   global_route -end_incremental
+  attach_kept_wires $changed
   set report [open $summary a]
   puts $report "no patch route: the route's wires are kept"
   close $report
@@ -153,12 +213,11 @@ if {[llength $changed] == 0} {
 
   # PATCH ROUTE
   # The route's wires are kept, and only the nets of new and resized cells are routed again,
-  # on the guides that incremental global routing has updated for them. Repair has already
-  # taken the wires off the nets that it split. A threshold swap keeps the footprint and its
-  # pins, so its nets keep their wires. On r17's route with a hold margin of 6 ps (r19), 12
-  # new cells were routed to 0 markers in five passes and 18 minutes, where routing the whole
-  # block again took 57 minutes in r12.
+  # on the guides that incremental global routing has updated for them. On r17's route with
+  # a hold margin of 6 ps (r19), 12 new cells were routed to 0 markers in five passes and 18
+  # minutes, where routing the whole block again took 57 minutes in r12.
   global_route -end_incremental
+  attach_kept_wires $changed
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
