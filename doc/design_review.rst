@@ -315,9 +315,12 @@ run records).
        188,934 patches (r19), so the router started from a damaged block.
      - The route is extracted in a session of its own, and the ECO stage routes only the
        nets of new and resized cells with every other wire kept. It fails on more markers
-       than the main route left, and it is in the GDS chain.
+       than the main route left, and it is in the GDS chain. Since r22 it repairs setup by
+       threshold swaps first and adds cells only when swaps or the hold floor call for
+       them, because the patch route stopped on DRT-1231 in r21 and, restarted, ended at
+       179 markers in r22 (173 of them double spacing of the clock trunk to the rails).
      - r12 and r13 (whole-block ECO route, 0 markers), r19 (patch route of 12 cells,
-       0 markers in 18 minutes)
+       0 markers in 18 minutes), r22 (21 threshold swaps, no route)
    * - K4, hold buffers on scan hops
      - 16,321 of 19,346 scan hops crossed clock leaves and saw the skew between them.
      - Chains re-stitched leaf by leaf after the tree, with members and ends kept.

@@ -602,7 +602,13 @@ extracted. The scan-enable tree is held to a fanout of 32 before global routing,
 its far pins are limited by wire resistance, which the estimate reads low. What remains
 is repaired on the extracted parasitics by the ECO stage. The stage reads an extraction
 made in a session of its own, since extraction rewrites the wires of the session that runs
-it, and it routes only the nets of the cells that it changed.
+it. It repairs setup by threshold swaps first, which keep every footprint and pin and so
+need no routing. Other repairs, and hold buffers, come only when swaps leave setup short
+or hold falls below its floor (1 ps, and 0 ps in the flow's shift view, which reads the scan
+port paths below sign-off); the stage then routes only the nets of the cells that it
+changed. That patch route stopped on a pin without access point in r21 and, restarted,
+left 173 double-spacing markers of the clock trunk in r22, so the stage avoids it where
+it can.
 
 Each port budget counts from the register whose clock arrival lies nearest the mean as
 the constraints are read, so the constraints must be read on the parasitics that the stage

@@ -232,15 +232,16 @@ routing on.
      - 82,059 placed cells
      - 13,690 (signoff)
    * - r22
-     - register handshake held through a core reset; ECO stage repairing shift-mode hold
-     - route; ECO stage unfinished, no sign-off
-     - -20.1 (extracted route, before the ECO)
-     - -124.1
-     - +0.3 (FF, flow's shift view)
+     - register handshake held through a core reset; ECO stage by threshold swaps with the
+       route's wires kept
+     - GDS, whole sign-off (PASS); views check fails by 0.04 ps
+     - +2.6 (signoff)
      - 0
-     - 0 router markers (main route)
-     - 82,535 cells at global route
-     - not measured
+     - +1.7 (FF, signoff)
+     - 0
+     - 0 router markers (main route, no ECO route); deck, LVS and routing clean
+     - 82,535 placed cells
+     - 13,742 (signoff)
 
 Each run has a record here under its number: stock adder mapping and the carry chains
 that missed (r01), the interval set from the counts with prefix adders (r02), and the
@@ -259,9 +260,9 @@ checkout (r18), the ECO stage's patch route with its cause (r19), and the clock 
 the scan chains cut from the clock tree (r20), the shared inverse with them (r21), and the register handshake held through a core reset (r22).
 
 ``place.png`` is the placed block of r09 (cells grey, SRAMs outlined at the west edge) and
-``final.png`` the routed block of r17 without its supply grid. r18 rebuilt that database
-byte for byte, so both pictures are also release 1.1's. ``clock.png`` is r17's
-routed clock tree from the ``clk`` pin at the south-west corner to the leaf drivers, over
-the placed cells and the SRAM columns. ``signoff.csv`` holds the main figures of r17's
-sign-off run, which wrote them (``--record``); r18's ``--record`` wrote the same file
-again, and a rebuild's record check compares against it.
+``final.png`` the routed block of r22 without its supply grid (``make -C flow
+image_final``). ``clock.png`` is r17's routed clock tree from the ``clk`` pin at the
+south-west corner to the leaf drivers, over the placed cells and the SRAM columns; r18
+rebuilt r17's database byte for byte, so it is also release 1.1's. ``signoff.csv`` holds
+the main figures of r22's sign-off run, which wrote them (``--record``), and a rebuild's
+record check compares against it; at the release 1.1 tag it holds r18's.
