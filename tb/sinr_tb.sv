@@ -31,9 +31,10 @@ module sinr_tb;
   // synchronizers, so a rise of reg_ack counts as a fault only this long after rst_n fell.
   localparam real ACK_CUTOFF_NS = 20.0;
 
-  // The interface puts an access at about four reg_clk and four clk cycles each way. An
-  // access that no reset touches gets twice that at the specified clocks, counted from the
-  // first falling reg_clk edge with reg_req high and both sides out of reset.
+  // Outside resets the interface has reg_ack rise by the fifth reg_clk edge after reg_req
+  // rises and fall by the fifth edge after it falls. An access that no reset touches gets
+  // eight cycles of each clock at the specified clocks, counted from the first falling
+  // reg_clk edge with reg_req high and both sides out of reset.
   localparam real ACK_WINDOW_NS = 8 * 4.0 + 8 * 0.941;
 
   // REGISTER MAP

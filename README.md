@@ -74,7 +74,8 @@ Open:
 - The hand-off views' own check fails on r22: the slow derated output arc of
   `m_axis_tlast` in the Liberty model lies 3.04 ps from flat timing of the routed block,
   against the check's 3.0 ps tolerance (nominal 2.89 ps). Every other pin and arc is within
-  it. The cause has not been looked into.
+  it. The cause has not been looked into. The miss stands in `signoff/pending` under the
+  key `views` with this figure.
 - Setup at SS has 2.6 ps of slack in r22, the ECO stage's margin and no more.
 - The cell aim of at most 80,000, set after release 1.1: 82,535 placed cells in r22 (82,059
   in r21) after the first attempt (the three changes of the plan's Sizing section). The
